@@ -115,10 +115,14 @@ $(B)/$(1)/place.odb: $(B)/$(1)/place.stamp
 	@grep -E "^(Scan|Supplies)" $(B)/$(1)/place.log
 
 $(B)/$(1)/cts.stamp: FORCE $(B)/$(1)/place.odb
-	@scripts/stamp $$@ $$(call repair_env,$(1)) -- flow/platform.tcl flow/cts.tcl flow/$(1)/cts.tcl $$(SDC_$(1)) $(B)/$(1)/place.odb
+	@scripts/stamp $$@ $$(call repair_env,$(1)) -- flow/platform.tcl flow/cts.tcl flow/$(1)/cts.tcl flow/shift_hold.tcl \
+	  $$(SDC_$(1)) $(B)/$(1)/place.odb
 
+# Shift hold is repaired in a session of its own, since a session keeps the
+# constraints of one mode.
 $(B)/$(1)/cts.odb: $(B)/$(1)/cts.stamp
 	@$$(call run_tool,$(B)/$(1)/cts.log,$$(call repair_env,$(1)) $$(OPENROAD) flow/cts.tcl)
+	@$$(call run_tool,$(B)/$(1)/cts_shift.log,$$(call repair_env,$(1)) $$(OPENROAD) flow/shift_hold.tcl)
 
 $(B)/$(1)/grt.stamp: FORCE $(B)/$(1)/cts.odb
 	@scripts/stamp $$@ $$(call repair_env,$(1)) -- flow/platform.tcl flow/grt.tcl $$(SDC_$(1)) $(B)/$(1)/cts.odb

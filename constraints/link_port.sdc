@@ -129,10 +129,16 @@ if {$mode ne "scan_shift"} {
   # top. The partition keeps 24% of the period (200 ps at full rate) for the
   # request register's clock to QN, its inverter and the port buffer, which
   # took 199 ps at SS in the first placement, and 18% (150 ps) from the grant
-  # pin to its register.
+  # pin to its register. The grant pins are driven straight from the top's
+  # allocator answer registers (answer_valid_q, answer_ok_q, answer_vc_q), so
+  # like the crossbar inputs below they change no earlier than that clock to
+  # Q, 5% of the period. With a zero minimum, the routed partition of r10
+  # missed hold at grant_ok_q by 48 ps with 38 ps of setup left: no delay
+  # fits that window. The top's timing holds the grant wires to the
+  # partition's hold arcs.
   set core_outside [at_mean_arrival core_clk]
   set_input_delay {*}$core_outside -max [expr {0.82 * $core_period}] $loop_inputs
-  set_input_delay {*}$core_outside -min 0.0 $loop_inputs
+  set_input_delay {*}$core_outside -min [expr {0.05 * $core_period}] $loop_inputs
   set_output_delay {*}$core_outside -max [expr {0.76 * $core_period}] $loop_outputs
   set_output_delay {*}$core_outside -min 0.0 $loop_outputs
 

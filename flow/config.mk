@@ -28,10 +28,11 @@ PLACE_DENSITY ?= 0.60
 SCAN_CHAIN_MAX ?= 600
 
 # CLOCK TREE AND REPAIR
-# Setup is repaired to zero at SS. Hold is repaired at FF with 10 ps to spare,
-# because flat timing reads a partition's hold some 5 ps worse than the
-# partition alone.
-SETUP_MARGIN_PS ?= 0
+# Setup is repaired at SS with 15 ps to spare: the routed, extracted
+# partition of r10 read 11 ps (flow) and 16 ps (sign-off) worse than its
+# global route. Hold is repaired at FF with 10 ps to spare, because flat
+# timing reads a partition's hold some 5 ps worse than the partition alone.
+SETUP_MARGIN_PS ?= 15
 HOLD_MARGIN_PS ?= 10
 
 # VIEWS

@@ -33,6 +33,11 @@ estimate_parasitics -placement
 if {[llength $blocks] == 0} {
   buffer_ports -inputs
 }
+# The scan ports are left out by buffer_ports: scan_en and scan_mode are held
+# by case analysis, and each scan output is driven by its chain's last flop,
+# which also feeds functional logic. The first sign-off run of the partition
+# (r10) found them bare.
+buffer_bare_ports {scan_en scan_mode scan_out*} BUFx4_ASAP7_75t_$flop_tag
 repair_design
 
 # SCAN ENABLE
@@ -45,6 +50,18 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # DETAILED PLACEMENT
+# Every clock gate keeps a free site on each side. In r10 the detailed
+# router's last markers and the supply shorts sat on the gated clock nets of
+# the input buffer's packed slot gates, whose pins had no room for access.
+set gate_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match ICG* [$master getName]]} {
+      lappend gate_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $gate_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 check_supplies -cells

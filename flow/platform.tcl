@@ -342,3 +342,53 @@ proc load_stage_corners {odb {corners {ss ff}}} {
   }
   source $platform/setRC.tcl
 }
+
+# PORT BUFFERS
+# A port whose net meets logic other than one buffer or inverter gets a
+# buffer of its own at the pin: an input's loads move behind it, and an
+# output's driver and loads move ahead of it. buffer_ports leaves out inputs
+# held by case analysis and every output that it is not asked for, and the
+# scan ports are both. The netlist is edited through the timer, as for the
+# clock balance buffers, since odb edits leave its hierarchy stale.
+proc buffer_bare_ports {patterns master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  foreach port [get_ports -quiet $patterns] {
+    set name [get_full_name $port]
+    set db_net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$db_net eq "NULL"} {
+      continue
+    }
+    set net [get_nets [$db_net getName]]
+    set pins [get_pins -quiet -of_objects $net]
+    set bare 0
+    foreach pin $pins {
+      if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set bare 1
+      }
+    }
+    if {!$bare && [llength $pins] == 1} {
+      continue
+    }
+    incr added
+    set buffer [make_instance port_buffer_$added $master]
+    set inner [make_net port_buffer_net_$added]
+    foreach pin $pins {
+      disconnect_pin $net $pin
+      connect_pin $inner $pin
+    }
+    if {[get_property $port direction] eq "input"} {
+      connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+      connect_pin $inner [get_pins -of_objects $buffer -filter "direction == output"]
+    } else {
+      connect_pin $inner [get_pins -of_objects $buffer -filter "direction == input"]
+      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+    }
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_inst -name port_buffer_$added -status PLACED -location [list $x $y]
+    puts "Port buffer: $name, [llength $pins] pins moved"
+  }
+  return $added
+}

@@ -47,10 +47,12 @@ name = ["sw_req_*"]
 modes = ["func_full", "func_half"]
 output_pct = [0.0, 76.0]
 
+# The grant pins come straight from the top's allocator answer registers, so
+# they change no earlier than that clock to Q, 5% of the period.
 [[timing.port]]
 name = ["sw_grant_*"]
 modes = ["func_full", "func_half"]
-input_pct = [0.0, 82.0]
+input_pct = [5.0, 82.0]
 
 # The crossbar inputs feed the replay pair's write port straight, and the
 # top's crossbar output register at this edge holds them for its clock to Q.
