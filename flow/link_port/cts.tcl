@@ -38,7 +38,7 @@ if {[llength $root_chain] > 0} {
 # enable synchronizers and the enable register) hang on the pin itself. A
 # clock buffer by them gives them a tree of their own; the mux's own input
 # stays on the pin. The first sign-off run (r10) found them bare in func_half.
-set half_net [get_nets -of_objects [get_ports tx_half_clk]]
+set half_net [get_nets [[[[ord::get_db_block] findBTerm tx_half_clk] getNet] getName]]
 set registers [all_registers -cells]
 set half_sinks {}
 foreach pin [get_pins -of_objects $half_net -filter "direction == input"] {

@@ -24,6 +24,24 @@ proc net_loads {net} {
   return [get_pins -of_objects $net -filter "direction == input"]
 }
 
+# PHY WIRES
+# Each PHY pin feeds its partition's pin straight below it, with no cell
+# between. The top's budgets for those pins count from the PHY clock at the
+# port, since no top register runs on it, while the partition's arcs carry its
+# own insertion, so hold repair read misses there and put 2,000 buffers in the
+# band, two partition heights of wire from both pins (r13). Those wires keep
+# their single segment, and the PHY budgets stay with the partition's own
+# sign-off.
+set phy_wires 0
+foreach port [get_ports -quiet {phy*_rx_word* phy*_tx_word*}] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL"} {
+    set_dont_touch [get_nets [$net getName]]
+    incr phy_wires
+  }
+}
+puts "PHY wires kept: $phy_wires"
+
 # CLOCK MUXES
 # The root, scan and output muxes are plain NAND gates after synthesis, and
 # the root mux's sit in the flattened clock unit, found from its output net.
