@@ -10,15 +10,16 @@ set_wire_rc -clock -layer M5
 # and the domain crossings, which run on one scan_clk in shift. In the first
 # sign-off run of the partition (r10) scan_shift missed hold by 99 ps at SS
 # on 372 endpoints behind scan_en. The tree stage's database gets its hold
-# repaired once more in scan_shift, with 10 ps more margin, since the global
-# route's repair that follows reads only func_full. Setup in shift has half a
-# 10 ns period at each port and is not at risk.
+# repaired once more in scan_shift, at the same margin. Most of what it
+# repairs are chain links (scan flop to SI) at FF, then crossings that run on
+# one clock in shift and scan_en. Setup in shift has half a 10 ns period at
+# each port and is not at risk.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) scan_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) + 10}] -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_connect
 detailed_placement
 check_placement -verbose
