@@ -450,9 +450,12 @@ through a synchronizer in each domain that it resets, and both its assertion
 and its release are synchronized, so that every register of a domain enters
 and leaves reset on the same edge. A domain's clock must run for two cycles
 for a reset to act, and three for the assertion of the core reset (see
-`AXI slave across resets`_). From power-up, ``phyN_tx_word`` is therefore
-undefined until ``phyN_tx_clk`` has run five edges with ``phyN_tx_rst_n``
-low, and the PHY must ignore it until then. A reset pin must be held low for at least eight
+`AXI slave across resets`_). The tx clock mux has no reset and settles
+within ten cycles of ``phyN_tx_half_clk`` from any power-up state. Until it
+has settled, ``phyN_tx_clk`` may stop or merge pulses of both clocks. From
+power-up, ``phyN_tx_word`` is therefore undefined until the mux has settled
+and ``phyN_tx_clk`` has then run five edges with the link in reset, and the
+PHY must ignore it until then. A reset pin must be held low for at least eight
 core cycles so that the cfg side always sees a core reset. ``cfg_clk`` keeps
 running through a core reset and takes its phase from the first core cycle
 after it.

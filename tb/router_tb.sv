@@ -283,6 +283,9 @@ module router_tb;
   // register on the fourth, and one edge more for a late first stage. The
   // partner then counts any good word as sent in reset, until the pin rises.
   localparam int TX_RESET_EDGES = 5;
+  localparam int TX_MUX_SETTLE_CYCLES = 10;         // of the slower PHY clock, from any power-up state
+  localparam int POWER_UP_EDGES = TX_RESET_EDGES;
+  int domains_reset = 0;                           // clocks that have run through the power-up reset
 
   for (genvar n = 0; n < NUM_LINKS; n++) begin : tx_reset_watch
     always @(negedge phy_tx_rst_n[n]) begin
@@ -299,15 +302,46 @@ module router_tb;
       layers[n].router_in_reset = 1'b0;
 
     // From power-up the word register holds its first value until the tx
-    // reset has passed the synchronizer.
+    // reset has passed the synchronizer. Before that the tx clock mux may
+    // pass no edge, or merge pulses of both clocks, until its enables settle.
     initial begin
+      repeat (TX_MUX_SETTLE_CYCLES) @(posedge phy_tx_half_clk[n]);
       for (int k = 0; k < TX_RESET_EDGES; k++)
         if (phy_tx_clk_sel[n])
           @(posedge phy_tx_half_clk[n]);
         else
           @(posedge phy_tx_full_clk[n]);
       layers[n].router_started = 1'b1;
+      domains_reset++;
     end
+
+    initial begin
+      repeat (POWER_UP_EDGES) @(posedge phy_rx_clk[n]);
+      domains_reset++;
+    end
+  end
+
+  // DESIGN ASSERTIONS
+  // Every register powers up at random, the reset synchronizers included, so
+  // an assertion guarded by its reset can run before the pins have reached
+  // it. The assertions are therefore off from time zero and armed once every
+  // clock has run long enough with its reset pin low for the reset to act.
+  initial
+    $assertoff;
+
+  initial begin
+    repeat (POWER_UP_EDGES) @(posedge core_clk_out);
+    domains_reset++;
+  end
+
+  initial begin
+    repeat (POWER_UP_EDGES) @(posedge cfg_clk_out);
+    domains_reset++;
+  end
+
+  initial begin
+    wait (domains_reset == 2 + 2 * NUM_LINKS);
+    $asserton;
   end
 
   // CLOCK EDGES

@@ -158,6 +158,67 @@ if {[llength $root_chain] > 0} {
   remove_buffers {*}$root_chain
 }
 
+# PARTITION TRUNK
+# The tree builder reached the partition pins through some 450 ps of
+# clustered tree across the band (r13), and every other branch then waited
+# for them. The early branch's subtree is taken out again, and each partition
+# pin and the divider get a chain of their own from the early buffer: strong
+# buffers every 70 um of wire, first along the band and then up to the pin.
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set early_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_early] -filter "direction == output"]]
+set subtree {}
+set sinks {}
+set pending [list $early_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [net_loads $net] {
+    set cell [get_cells -of_objects $load]
+    if {[string match clkbuf_* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+      lappend subtree [get_full_name $cell]
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend sinks $load
+    }
+  }
+}
+if {[llength $subtree] > 0} {
+  remove_buffers {*}$subtree
+}
+puts "Partition trunk: [llength $subtree] tree buffers removed, [llength $sinks] sinks"
+
+set early_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_early] -filter "direction == output"]]
+set start [instance_location [get_cells clock_early]]
+set stride 70.0
+set trunks 0
+foreach sink $sinks {
+  lassign $start x0 y0
+  lassign [pin_location $sink] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int($length / $stride)}]
+  set net $early_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$stage * $length / ($stages + 1)}]
+    set run [expr {abs($x1 - $x0)}]
+    if {$along <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+    }
+    incr trunks
+    set net [insert_clock_buffer $net [list $sink] clock_trunk_$trunks $root_buffer_master [list $x $y]]
+  }
+  puts [format "Partition trunk: %s, %.0f um, %d buffers" [get_full_name $sink] $length $stages]
+}
+detailed_placement
+
 # ROOT BALANCE
 # The top's tree does not see the partitions' own insertion, taken as the
 # midpoint of the clock tree path arcs of their timing view. A chain of
