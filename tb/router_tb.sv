@@ -324,8 +324,8 @@ module router_tb;
   // DESIGN ASSERTIONS
   // Every register powers up at random, the reset synchronizers included, so
   // an assertion guarded by its reset can run before the pins have reached
-  // it. The assertions are therefore off from time zero and armed once every
-  // clock has run long enough with its reset pin low for the reset to act.
+  // it. The assertions are off from time zero and armed once every clock has
+  // run long enough for the power-up reset to act in its domain.
   initial
     $assertoff;
 
