@@ -38,6 +38,7 @@ if {[llength $blocks] == 0} {
 # which also feeds functional logic. The first sign-off run of the partition
 # (r10) found them bare.
 buffer_bare_ports {scan_en scan_mode scan_out*} BUFx4_ASAP7_75t_$flop_tag
+estimate_parasitics -placement
 repair_design
 
 # SCAN ENABLE
