@@ -29,7 +29,9 @@ module link_reset (
   // A round first stops every side and then resets it, so that no side clears a count or a
   // pointer that another side still reads. A side stops at once on its own reset or request,
   // and on the round's assert as seen through its synchronizer. The link sides reset when
-  // they see the assert, and the core side last, once both have reported it.
+  // they see the assert, and the core side last, once both have reported it. While the core
+  // pin is low the core side is also held in reset once both have reported, because scan
+  // mode can release every reset before the round after the pin has run.
   //
   // The round holds the assert for at least 2^DWELL_W core cycles before it trusts a report,
   // longer than a report takes to fall and rise again across a half-rate link clock and a
@@ -136,7 +138,7 @@ module link_reset (
   end
 
   assign core_link_hold = (assert_q || !core_rst_sync_n) && !scan_mode;
-  assign core_link_rst_n = !reset_q || scan_mode;
+  assign core_link_rst_n = !(reset_q || (!core_pin_n && rx_done_seen && tx_done_seen)) || scan_mode;
 
   // RX SIDE
   reset_sync u_rx_pin_sync (

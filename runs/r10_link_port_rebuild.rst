@@ -168,4 +168,91 @@ Passed: lock, design, grid, size, equiv, placement, crossings, parasitics,
 corners, bench, coverage, power, ir, constrained, macros, exceptions, sdc,
 rtl, mutants and goals. Each miss stands in ``signoff/pending``.
 
+Gate-level causes
+-----------------
+
+``signoff run signoff/link_port.toml --only gatesim`` on the netlists of
+commit ``202b048`` failed 30 of its 96 runs: all 24 from all ones, and
+reset_cfg on the three random draws of both netlists. Every other run passed.
+Note that the netlist replaces the ``link_port`` module, so all four link
+ports run as gates and only the top is RTL.
+
+The all-ones runs stop at the first clock edge::
+
+   [0] %Error: input_buffer.sv:638: Assertion failed in router_tb.dut.u_ha0.u_buffer: 'assert' failed.
+
+The top's core reset synchronizer powers up at one like every other register,
+so the home-agent input buffer sees its reset high, with ``in_valid`` and a
+truncation append both set, before the pin has reached it. The bench now
+turns the design's assertions off at time zero (``$assertoff``, which
+Verilator 5.046 honours) and on once the core, cfg, rx and tx clocks have
+each run through the power-up reset, at about 24 ns. A truncation append
+forced into an input buffer at 1500 ns still stops the run at 1501 ns.
+
+On a random RTL draw we found one more power-up case. The tx clock mux has
+no reset, and on link 2 it passed no edge until 3.2 ns and merged pulses of
+both clocks until 7.2 ns, so the tx reset acted only at 7.7 ns while the
+partner judged words from 5.2 ns::
+
+   ERROR at 5.710 ns: link 2 partner: router sent reserved control code 56
+
+The interface now gives the mux's settling time, ten cycles of
+``phyN_tx_half_clk``, and the partners ignore the word for that long and
+five tx edges more. A good word with a reserved code forced onto the pins at
+30 ns is still reported.
+
+reset_cfg fails on a fault in ``rtl/link_reset.sv``. The core side of each
+link (``link_control``, the read side of the rx FIFO, the write side of the
+replay buffer and the core ends of the credit crossings and of the
+rx-to-core handshake) is reset only by ``reset_q``. That flop is cleared
+while the core pin is low and set only by the link round after the core has
+left reset, so a core reset held from power-up never clears the core side.
+check_scan_resets holds every pin low for 45 ns and then raises
+``scan_mode``, which forces ``core_link_rst_n`` high and releases those
+registers with their power-up values. Read from the flops of the synthesized
+netlist on draw 1:
+
+=========  =================  =========================  =======================
+port       ``ready_q`` at 0   ``ready_q``, ``reset_q``   snapshot sent
+                              at 45 ns
+=========  =================  =========================  =======================
+u_port0    1                  1, 0                       ``9c355c7e``
+u_port1    1                  1, 0                       ``00ffbfee``
+u_port2    0                  0, 0                       taken at 225 ns
+u_port3    1 (cleared 2 ns)   0, 0                       taken at 225 ns
+=========  =================  =========================  =======================
+
+With ``ready_q`` set from power-up no truncation runs, so the tx side loads
+``snapshot_q``, which has no reset, and the partners report at 170 ns::
+
+   ERROR at 170.000 ns: link 1 partner: snapshot 00ffbfee claims more than 96 slots on VC 0
+
+The same uncleared pointers send phantom flits and credits from 290 ns, and
+on one RTL draw ``trunc_wait_q`` was left set, so that two links never left
+LINK_SNAPSHOT. The first round after ``scan_mode`` falls clears every port
+at 7560 ns. The interface requires this case to work (scan mode with every
+pin low, and no link side out of reset before its pointers are clear), so
+the bench is right and the RTL must change. The smallest change, made after
+the freeze for this failing run, holds the core side in reset during a core
+reset once both link sides report that they are stopped and in reset::
+
+   assign core_link_rst_n = !(reset_q || (!core_pin_n && rx_done_seen && tx_done_seen)) || scan_mode;
+
+On an RTL copy with this line, reset_cfg passes on nine random draws, and
+all twelve runs pass from zeros, ones and three random draws.
+
+=============  ============  ===========================  ===================
+netlist        start         before                       after bench change
+=============  ============  ===========================  ===================
+synthesized    all ones      12 of 12 fail (assertion)    12 of 12 pass
+synthesized    3 random      3 of 36 fail (reset_cfg)     the same 3 fail
+final          all ones      12 of 12 fail (assertion)    12 of 12 pass
+final          3 random      3 of 36 fail (reset_cfg)     the same 3 fail
+=============  ============  ===========================  ===================
+
+The after column comes from the sign-off command's own build and run
+commands with the new bench, not from a sign-off run. The RTL change was
+tried in RTL simulation only, and the gate-level group stays open on
+reset_cfg until it is made after the freeze.
+
 .. image:: pictures/link_port_final.png
