@@ -160,8 +160,8 @@ if {[llength $root_chain] > 0} {
 
 # PARTITION TRUNK
 # The tree builder reached the partition pins through some 450 ps of
-# clustered tree across the band (r13), and every other branch then waited
-# for them. The early branch's subtree is taken out again, and each partition
+# clustered tree and wire repeaters across the band (r13), and every other
+# branch then waited for them. The early branch's buffers are taken out, and each partition
 # pin and the divider get a chain of their own from the early buffer: strong
 # buffers every 70 um of wire, first along the band and then up to the pin.
 proc pin_location {pin} {
@@ -179,7 +179,7 @@ while {[llength $pending] > 0} {
   set pending [lrange $pending 1 end]
   foreach load [net_loads $net] {
     set cell [get_cells -of_objects $load]
-    if {[string match clkbuf_* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+    if {[string match BUF* [get_property $cell ref_name]]} {
       lappend subtree [get_full_name $cell]
       lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     } else {
