@@ -192,31 +192,50 @@ if {[llength $subtree] > 0} {
 }
 puts "Partition trunk: [llength $subtree] tree buffers removed, [llength $sinks] sinks"
 
-set early_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_early] -filter "direction == output"]]
-set start [instance_location [get_cells clock_early]]
-set stride 70.0
-set trunks 0
-foreach sink $sinks {
-  lassign $start x0 y0
-  lassign [pin_location $sink] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {int($length / $stride)}]
-  set net $early_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$stage * $length / ($stages + 1)}]
-    set run [expr {abs($x1 - $x0)}]
-    if {$along <= $run} {
-      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+# A chain of strong buffers from a point to each sink, every stride of
+# Manhattan wire, first along x and then along y
+proc clock_trunk {net sinks start prefix} {
+  global root_buffer_master
+  set stride 70.0
+  set count 0
+  foreach sink $sinks {
+    lassign $start x0 y0
+    lassign [pin_location $sink] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int($length / $stride)}]
+    set chain $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set along [expr {$stage * $length / ($stages + 1)}]
+      set run [expr {abs($x1 - $x0)}]
+      if {$along <= $run} {
+        set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+      }
+      incr count
+      set chain [insert_clock_buffer $chain [list $sink] ${prefix}_$count $root_buffer_master [list $x $y]]
     }
-    incr trunks
-    set net [insert_clock_buffer $net [list $sink] clock_trunk_$trunks $root_buffer_master [list $x $y]]
+    puts [format "Clock trunk: %s, %.0f um, %d buffers" [get_full_name $sink] $length $stages]
   }
-  puts [format "Partition trunk: %s, %.0f um, %d buffers" [get_full_name $sink] $length $stages]
 }
+
+set early_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_early] -filter "direction == output"]]
+clock_trunk $early_net $sinks [instance_location [get_cells clock_early]] clock_trunk
+
+# SCAN CLOCK
+# scan_clk is held still in the functional modes, so the tree builder leaves
+# its net alone: one wire from the west pin to the partitions' scan_clk pins
+# and to the scan and output muxes at both roots. In shift it reached the
+# core scan mux at the centre 1.1 ns after the pin (r15). It gets the same
+# chains as the partition pins.
+set scan_port [[ord::get_db_block] findBTerm scan_clk]
+set scan_net [get_nets [[$scan_port getNet] getName]]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set scan_box [$scan_port getBBox]
+set scan_start [list [expr {[$scan_box xMax] / double($dbu)}] [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu}]]
+clock_trunk $scan_net [net_loads $scan_net] $scan_start scan_trunk
 detailed_placement
 
 # ROOT BALANCE
