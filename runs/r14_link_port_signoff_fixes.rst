@@ -25,8 +25,9 @@ Changes
   margin, the shift misses were 2,739 chain links (scan flop to SI) at FF
   within 20 ps, 225 and 116 D pins of scan and plain flops on crossings that
   run on one clock in shift, 130 to 296 register file inputs and 85 SE pins
-  behind ``scan_en`` (worst -104.6 ps at SS). At the functional margin of
-  10 ps the repair adds about 1,900 buffers.
+  behind ``scan_en``. The worst was -104.6 ps at SS, at a synchronizer's
+  first stage. At the functional margin of 10 ps the repair adds about
+  1,900 buffers.
 * **Grant pins.** ``sw_grant_*`` come straight from the allocator's answer
   registers at the top, so they now have the same 5% minimum as the crossbar
   inputs. With a zero minimum the routed partition missed hold at

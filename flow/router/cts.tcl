@@ -204,6 +204,7 @@ proc clock_trunk {net sinks start prefix} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set stages [expr {int($length / $stride)}]
     set chain $net
+    set names {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set along [expr {$stage * $length / ($stages + 1)}]
       set run [expr {abs($x1 - $x0)}]
@@ -216,8 +217,11 @@ proc clock_trunk {net sinks start prefix} {
       }
       incr count
       set chain [insert_clock_buffer $chain [list $sink] ${prefix}_$count $root_buffer_master [list $x $y]]
+      lappend names ${prefix}_$count
     }
     puts [format "Clock trunk: %s, %.0f um, %d buffers" [get_full_name $sink] $length $stages]
+    set ::trunk_stages([get_full_name $sink]) $stages
+    set ::trunk_buffers([get_full_name $sink]) $names
   }
 }
 
@@ -332,3 +336,57 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
+
+# SHIFT BALANCE
+# In the functional modes the cfg tree starts behind the divider and the
+# partitions' trees behind their trunks, and the root balance delays the
+# core registers to meet them. In shift every scan mux takes scan_clk
+# through a chain of its own, so the cfg side and the partitions lost that
+# difference (r15: 700 ps between the two ends of every cfg to core path).
+# Each scan chain's sink gets a BUFx4 chain, so that scan_clk reaches it as
+# much after the core scan mux as the functional clock reaches its
+# counterpart after the core root. The scan chains' stages are taken at the
+# partition trunk's measured delay per stage, since scan_clk is held still
+# in this session.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) func_full
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_timing_derate
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set longest {}
+foreach {sink names} [array get ::trunk_buffers] {
+  if {[llength $names] > [llength $longest]} {
+    set longest $names
+  }
+}
+if {[llength $longest] < 2} {
+  error "shift balance: no trunk of two stages to time"
+}
+set stage_delay [expr {([pin_arrival [lindex $longest end]/Y] - [pin_arrival [lindex $longest 0]/Y]) / ([llength $longest] - 1)}]
+puts [format "Shift balance: %.1f ps a trunk stage" $stage_delay]
+set core_scan u_clocks/u_core_scan_mux/_3_/A
+set core_function [pin_arrival clock_root_u_core_scan_mux/A]
+set counterparts [list u_clocks/u_cfg_scan_mux/_3_/A clock_root_u_cfg_scan_mux/A]
+foreach inst [get_cells -hierarchical -filter "ref_name == link_port"] {
+  set name [get_full_name $inst]
+  lappend counterparts $name/scan_clk $name/core_clk
+}
+set shift_chains 0
+foreach {scan_pin function_pin} $counterparts {
+  set wanted [expr {[pin_arrival $function_pin] - $core_function}]
+  set given [expr {($::trunk_stages($scan_pin) - $::trunk_stages($core_scan)) * $stage_delay}]
+  set count [expr {max(0, int(($wanted - $given) / $buffer_delay))}]
+  puts [format "Shift balance: %s %.1f ps after the core root, scan chain %.1f ps, %d buffers" $scan_pin $wanted $given $count]
+  set pin [get_pins $scan_pin]
+  set location [pin_location $pin]
+  for {set i 0} {$i < $count} {incr i} {
+    incr shift_chains
+    insert_clock_buffer [get_nets -of_objects $pin] [list $pin] shift_chain_$shift_chains $chain_master $location
+  }
+}
+detailed_placement
