@@ -360,7 +360,7 @@ proc pin_arrival {name} {
 
 set longest {}
 foreach {sink names} [array get ::trunk_buffers] {
-  if {[llength $names] > [llength $longest]} {
+  if {[string match clock_trunk_* [lindex $names 0]] && [llength $names] > [llength $longest]} {
     set longest $names
   }
 }
