@@ -60,3 +60,29 @@ shift hold             worst -75.3 ps before, 552 endpoints, 1,855 buffers
 global route           no overflow, M2 45.3%, M3 52.9%, WNS -33.4 ps,
                        TNS -69.7 ps, hold +3.7 ps, 450 hold buffers
 =====================  ==================================================
+
+Detailed route
+--------------
+
+Four detailed iterations, as in r10:
+
+=========  ======  ======  ======  ======  ======
+run        0       1       2       3       4
+=========  ======  ======  ======  ======  ======
+r10        8,419   1,171   834     78      32
+r14        8,945   1,300   791     144     29
+=========  ======  ======  ======  ======  ======
+
+The 29 markers (16 metal spacing, 6 end-of-line keep-outs, 3 shorts, one
+end-of-line spacing, 3 rechecks) sit again on the gated clock nets of the
+input buffer's slot gates, at about (67.4, 56.3) and (59.6, 38.4) um::
+
+   srcs: net:VSS net:clknet_0_u_input_buffer\/g_next\[15\].u_gate.gated_clk
+   srcs: net:clknet_0_u_input_buffer\/g_next\[72\].u_gate.gated_clk net:u_input_buffer/net875
+
+The padding of the clock gates did not move them. The routed database
+shows why: 256 of the 1,014 clock nets carry a non-default rule of the tree
+builder (``CTS_NDR_*``, wider spacing), among them the root net of every
+slot gate's small tree, so about a hundred wide-spaced nets of 20 sinks each
+cross the densest part of the partition. Clearing the rule on the gated
+branches' nets after the tree is the next fix.

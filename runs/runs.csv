@@ -28,3 +28,7 @@ r10,link_port,route,6027e1f,,,,,32,,4 detailed iterations in 1 h 53 min; ECO not
 r10,link_port,final,6027e1f,-11.0,-83.6,-37.1,,32,6197,func_full SS setup and FF hold from the extracted SPEF; 51.8% utilization
 r11,router,cts,63fd58a,,,,,,,trial trees on the r09 placement without repair; core_clk insertion 1269 stock; branch means 774-852 kept
 r12,router,rtl,009dcd0,,,,,,,RTL freeze
+r14,link_port,cts,41210d4,-1.9,-1.9,0.5,,,,func repair with 2570 hold buffers; shift hold 1855 buffers after it
+r14,link_port,grt,41210d4,-33.4,-69.7,3.7,0,,,global-route parasitics
+r14,link_port,route,41210d4,,,,,29,,4 detailed iterations in 1 h 42 min; markers on slot gates' clock nets with tree NDR
+r15,router,cts,ba947e8,-214.5,-80949.1,-646.8,,,,r10 partition views; partition trunks; 7283 hold buffers; shift repair stopped at RSZ-0060

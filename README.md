@@ -15,14 +15,16 @@ clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
 coverage are in [doc/design_review.rst](doc/design_review.rst), and every run
 that decided something is in [runs/](runs/).
 
-**The design is not signed off.** The RTL is frozen (commit 009dcd0, run
-r12). The partition has been rebuilt and routed with the scan fixes, a
-balanced clock tree and new routing layer reserves, and has its final
-database, GDS, views and a first whole `signoff run` (run r10), with 32
-routing markers left for the routing ECO stage. The top has been taken
-through its clock tree stage on views of the partition's global route, and
-its global route stops with congestion (run r13). The open items stand in
-`signoff/pending`.
+**The design is not signed off.** The RTL was frozen at commit 009dcd0
+(run r12) and changed once since, in the link reset, for a failing
+gate-level run (commit 41210d4, r10 record). The partition has been rebuilt
+for the misses of its first whole `signoff run` (run r14: scan port
+buffers, a tree for the half-rate word clock's mux registers, hold repair in
+shift, the grant pins' minimum) and routed with 29 markers left for the
+routing ECO stage. The top has been taken through its clock tree stage with
+chains of its own to the partition pins and for the scan clock (run r15),
+on views of the partition of r10. Its global route, detailed route and
+sign-off run have not been made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,6 +40,8 @@ clock gates. Placement figures use ideal clocks, later ones the built tree.
 | `link_port` hold, FF | 0 | -37.1 ps routed, -60.9 ps after global routing (port registers) | r10 |
 | `link_port` utilization, routed | 53% within one point | 51.8% (miss) | r10 |
 | `link_port` whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 groups passed, 9 failed | r10 |
+| `link_port` detailed-route markers | none | 29 after four iterations, before the routing ECO | r14 |
+| `link_port` setup and hold after global routing | 0 | -33.4 ps, +3.7 ps (global-route parasitics) | r14 |
 | `link_port` SLVT share | at most 32% | 17.6% | r10 |
 | `link_port` global-route overflow | none | none | r10 |
 | `link_port` core_clk skew and insertion, SS, routed | 100 ps, 600 ps | 44.0 ps, 340.2 ps | r10 |
@@ -45,9 +49,9 @@ clock gates. Placement figures use ideal clocks, later ones the built tree.
 | `link_port` tx_clk skew and insertion, SS, routed | 80 ps, 350 ps | 32.0 ps, 305.1 ps at full rate (every row of SS and FF within its limit) | r10 |
 | `router` setup, func_full, placed | WNS no worse than -42 ps | -183.1 ps (-286.8 ps in r09) | r13 |
 | `router` setup, func_half, placed | WNS no worse than -83 ps | +39.6 ps | r13 |
-| `router` setup and hold after the tree | 0 at sign-off | -257.2 ps, -274.9 ps (partition views from its global route) | r13 |
-| `router` core_clk skew and insertion, SS | 100 ps, 600 ps | 611 ps, 1,083 ps, partitions' registers counted | r13 |
-| `router` cfg_clk insertion, SS | 700 ps | 766 ps | r13 |
+| `router` setup and hold after the tree | 0 at sign-off | -214.5 ps, -646.8 ps (r13: -257.2 ps, -274.9 ps) | r15 |
+| `router` core_clk skew and insertion, SS | 100 ps, 600 ps | 577.0 ps, 1,069.4 ps, partitions' registers counted (r13: 611, 1,083) | r15 |
+| `router` cfg_clk insertion, SS | 700 ps | 740.1 ps (r13: 766) | r15 |
 | `link_port` cells | estimate 20,000 | 26,058 at `IB_SLOTS` 96 | r10 |
 | `router` own cells | estimate 18,000 | 48,256 at `IB_SLOTS` 96 | r13 |
 | scan chains | at most 600 flops | 456 longest (`link_port`), 464 (`router`) | r10, r13 |
@@ -73,18 +77,24 @@ Closed:
   independent review worked late returns, reloads, reserves, agent drops and
   core resets through it and found one older fault, which is fixed: a
   short drop of a home agent's ready no longer lets grants made before it
-  overfill the agent.
+  overfill the agent. After the freeze, gate-level simulation found that a
+  core reset held from power-up never reset the core side of a link, which
+  scan mode then released with its power-up values; the link reset now holds
+  it (commit 41210d4).
 * The top-level testbench with its reference model (twelve runs, the
   second random run with 24 ready drops at each agent, which fails on the
   design before the fix), and the allocator's random and reload unit
-  benches.
+  benches. The bench arms the design's assertions once the power-up resets
+  have acted and judges the tx words only after the tx clock mux has
+  settled, as the interface states. Gate-level runs of it on r10's
+  netlists passed 45 of 48 on each netlist with these changes, the three
+  misses being the link reset fault above, and were not repeated on r14.
 * The flow from synthesis through the clock tree, global and detailed
   routing, the routing ECO of the last markers, the final database, SPEF,
   GDS and views, with content stamps and databases saved after each stage.
   Each level's tree has a file of its own (`flow/LEVEL/cts.tcl`).
 * The partition's clock trees meet every skew and insertion limit on the
-  routed database with its SPEF, at SS and FF (r10). The top's tree is balanced to the partitions'
-  own insertion by root chains (r11, r13).
+  routed database with its SPEF, at SS and FF (r10).
 * The project's own checks, each seen failing on a case of its own: the scan
   flush, the four-state run (passing on the synthesized netlists of r10 and
   r13), clock
@@ -95,20 +105,27 @@ Closed:
   (`make rate-switch`, `rate-switch-ff`, `rate-switch-fault`).
 
 Open:
-* The partition's first whole sign-off run (r10) fails on gatesim (a
-  power-up draws, one of them now fixed in the bench), structure (unread
-  inputs, now allowed with their reasons), routing, DRC and LVS (32
-  markers around the input buffer's clock gates, the routing ECO not run), slack (setup -16.2 ps,
-  hold -48.5 ps, scan_shift hold -99.2 ps), clocks, electrical (scan ports
-  unbuffered) and record. 20 groups pass, IR drop and power among them.
-  Its routed utilization is 51.8% against 53%.
-* The top: insertion of 1,083 ps against 600 ps and skew of 611 ps, because
-  the partition pins are reached after 480 ps and the partitions add 330 ps
-  of their own, and the register block at the west end sits behind long
-  leaf wires. Setup -257 ps (register bus across the band, AXI read data,
-  home-agent clock gate enables, scan outputs) and hold -275 ps (r13).
-* The partition's port registers: hold -61 ps at `grant_ok_q`, whose clock
-  at FF comes later than the register the budget is measured from (r10).
+* The partition's rebuilt database (r14): the routing ECO of its 29
+  markers, which sit again on the slot gates' clock nets (the tree builder's
+  wider-spaced rule on about a hundred small gated trees is the cause found),
+  its final database, views and a whole `signoff run --record`. The first
+  whole run (r10) failed gatesim, routing, DRC, LVS, slack, clocks,
+  electrical and record. The fixes for gatesim (link reset and bench),
+  slack (shift hold, grant minimum, setup margin), clocks and electrical
+  are in r14 and not yet signed off. Routed utilization was 51.8% in r10;
+  r14 keeps the outline, which the shift hold buffers should bring to 53%.
+* The top (r15): insertion of 1,069 ps against 600 ps and skew of 577 ps.
+  The partition trunks cut the nearest partition's arrival, but the top's
+  own registers sit at about 750 ps behind the root balance, and the
+  register block behind its clock gate at 1,023 ps. Hold -646.8 ps on cfg to
+  core paths into that block after 7,283 hold buffers, setup -214.5 ps. In
+  shift, scan_clk reached the core scan mux 1.1 ns after its pin, and the
+  cfg and core sides are 700 ps apart; scan clock chains and a shift balance
+  are in the flow (commits 2b0745c and b9feea0) and being measured.
+* The top's PHY receive budget: the partition's view carries its own
+  insertion in the hold arc (143.2 ps at FF), while the top's budget counts
+  from the port clock, because no top register runs on a PHY clock (-118.7
+  ps on every `phyN_rx_word`, r15).
 * The link model leaves out traffic in both directions and four VCs, and
   neither model proves liveness as a temporal property (plan, "Protocol
   models").
@@ -131,8 +148,8 @@ levels, the mutants on `router`, the flow through placement of `link_port`
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean checkout of commit 6a9ac00 with an empty HOME and 6 threads it
-took about 16 minutes (13 steps passed).
+On a clean checkout of commit 8da1e6e with an empty HOME and 6 threads it
+took about 18 minutes (13 steps passed).
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
