@@ -138,10 +138,10 @@ $(B)/$(1)/route.odb: $(B)/$(1)/route.stamp
 
 # The last markers of the bounded route are routed again in a stage of their own.
 $(B)/$(1)/route_eco.stamp: FORCE $(B)/$(1)/route.odb
-	@scripts/stamp $$@ $$(call flow_env,$(1)) -- flow/platform.tcl flow/route_eco.tcl $(B)/$(1)/route.odb
+	@scripts/stamp $$@ $$(call flow_env,$(1)) ROUTE_ECO=$$(ROUTE_ECO_$(1)) -- flow/platform.tcl flow/route_eco.tcl $(B)/$(1)/route.odb
 
 $(B)/$(1)/route_eco.odb: $(B)/$(1)/route_eco.stamp
-	@$$(call run_tool,$(B)/$(1)/route_eco.log,$$(call flow_env,$(1)) $$(OPENROAD) flow/route_eco.tcl)
+	@$$(call run_tool,$(B)/$(1)/route_eco.log,$$(call flow_env,$(1)) ROUTE_ECO=$$(ROUTE_ECO_$(1)) $$(OPENROAD) flow/route_eco.tcl)
 	@grep "^Route ECO" $(B)/$(1)/route_eco.log
 
 $(B)/$(1)/final.stamp: FORCE $(B)/$(1)/route_eco.odb

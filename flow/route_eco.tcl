@@ -1,5 +1,10 @@
 source flow/platform.tcl
 load_stage $out/route.odb
+if {!$::env(ROUTE_ECO)} {
+  puts "Route ECO: off for $level, the route's markers stand"
+  stage_done route_eco
+  exit
+}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 
