@@ -86,3 +86,70 @@ builder (``CTS_NDR_*``, wider spacing), among them the root net of every
 slot gate's small tree, so about a hundred wide-spaced nets of 20 sinks each
 cross the densest part of the partition. Clearing the rule on the gated
 branches' nets after the tree is the next fix.
+
+The routing ECO stage then stopped after 18 minutes of its first iteration::
+
+   [ERROR DRT-1231] Pin u_input_buffer/g_next\[1\].slot_q\[3\]$_DFF_P_/SE does not have access point
+
+a scan enable pin on a net that it had not touched. The ECO is off for the
+partition (``ROUTE_ECO_link_port``), so the final database is made from the
+route with its 29 markers, which sign-off counts.
+
+Final database
+--------------
+
+``make check-final-link_port`` and ``make final-timing-link_port`` on the
+final database and its SPEF::
+
+   Check utilization: PASS (52.3%, target 53%)
+   Check slvt_share: PASS (18.3% of 32286 cells, at most 32%)
+   Check channels: PASS (plain channels at most 10.0 um)
+   Check scan_chains: PASS (12 chains of 456 427 425 456 456 456 456 456 453 331 330 427 flops, at most 600)
+   Timing final func_full ss: WNS -14.9 ps, TNS -58.8 ps, hold 6.7 ps
+   Timing final func_full ff: WNS 47.8 ps, TNS 0.0 ps, hold -6.9 ps
+   Timing final func_half ss: WNS 117.6 ps, TNS 0.0 ps, hold 6.9 ps
+   Timing final scan_shift ss: WNS 338.7 ps, TNS 0.0 ps, hold -56.4 ps
+
+.. image:: pictures/link_port_r14.png
+
+Sign-off
+--------
+
+``signoff run signoff/link_port.toml --record -j 8`` (about 20 minutes)::
+
+   SIGNOFF FAIL link_port (not signed off): 21 passed; failed: gatesim, clocks, record;
+   open: routing, drc, lvs, slack, electrical
+
+gatesim, clocks and record failed only because their pending rows had
+nothing left to cover, and the rows are removed. The run wrote its figures
+to ``runs/signoff.csv``.
+
+===================  =====================================  ==================================
+group                r10                                    r14
+===================  =====================================  ==================================
+gatesim              fail (power-up draws, reset_cfg)       pass, every draw of both netlists
+structure            fail (unread inputs)                   pass
+clocks               fail (``tx_half_clk`` registers)       pass
+electrical           fail (10 bare scan ports)              port buffers pass; slew 0.345 ns
+                                                            at FF on 26 pins, 9 at TT
+slack, setup SS      -16.2 ps, 45 endpoints                 -20.2 ps, 1 endpoint
+slack, hold FF       -48.5 ps at ``grant_ok_q``             -1.5 ps at ``wdata_q[2]``
+slack, shift hold    -99.2 ps, 372 endpoints                -57.9 ps, 140 endpoints
+routing, drc, lvs    32 markers, 2 supply shorts            29 markers, 3 signal shorts
+record               no row                                 written
+===================  =====================================  ==================================
+
+What is left, read from the reports:
+
+* Shift hold now sits at the input ports, whose minimum is zero in shift
+  (``sw_grant_ok`` to ``grant_ok_q`` -57.9 ps, ``sw_flit_in`` to the replay
+  pair's write data). In shift every domain runs on scan_clk, and the mean
+  arrival that the budget counts from takes in the rx and tx trees, about
+  80 ps shorter than the core tree, so the core port registers stand 79 ps
+  after it. The global route's setup repair also upsized the shift hold
+  buffers on the grant input (``hold5787`` is a BUFx12f), since it reads
+  func_full only.
+* The one setup miss is the grant input (``sw_grant_valid``), 20.2 ps over
+  its 18% share.
+* The slew misses are at TT and FF only, on input buffer gates, and were not
+  read further.

@@ -32,3 +32,5 @@ r14,link_port,cts,41210d4,-1.9,-1.9,0.5,,,,func repair with 2570 hold buffers; s
 r14,link_port,grt,41210d4,-33.4,-69.7,3.7,0,,,global-route parasitics
 r14,link_port,route,41210d4,,,,,29,,4 detailed iterations in 1 h 42 min; markers on slot gates' clock nets with tree NDR
 r15,router,cts,ba947e8,-214.5,-80949.1,-646.8,,,,r10 partition views; partition trunks; 7283 hold buffers; shift repair stopped at RSZ-0060
+r14,link_port,final,2fbcf38,-14.9,-58.8,-6.9,,29,6212,flow reports from the extracted SPEF; scan_shift hold -56.4; utilization 52.3%
+r14,link_port,signoff,2fbcf38,-20.2,,-57.9,,29,,21 groups passed; routing drc lvs slack electrical open; recorded

@@ -7,7 +7,7 @@ built in ASAP7 at a 1.2 GHz core clock as one top, `router`, holding four
 hardened `link_port` partitions (34 SRAM macros in all), signed off in the
 modes `func_full`, `func_half` and `scan_shift`.
 
-![link_port after routing (run r10)](runs/pictures/link_port_final_small.png)
+![link_port after routing (run r14)](runs/pictures/link_port_r14_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (sizes, pipeline,
 clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
@@ -20,8 +20,9 @@ that decided something is in [runs/](runs/).
 gate-level run (commit 41210d4, r10 record). The partition has been rebuilt
 for the misses of its first whole `signoff run` (run r14: scan port
 buffers, a tree for the half-rate word clock's mux registers, hold repair in
-shift, the grant pins' minimum) and routed with 29 markers left for the
-routing ECO stage. The top has been taken through its clock tree stage with
+shift, the grant pins' minimum), routed with 29 markers (the routing ECO
+stopped and is off), and signed off with `--record`: 21 groups pass, and
+routing, DRC, LVS, slack and electrical stay open. The top has been taken through its clock tree stage with
 chains of its own to the partition pins and for the scan clock (run r15),
 on views of the partition of r10. Its global route, detailed route and
 sign-off run have not been made. The open items stand in `signoff/pending`.
@@ -40,8 +41,10 @@ clock gates. Placement figures use ideal clocks, later ones the built tree.
 | `link_port` hold, FF | 0 | -37.1 ps routed, -60.9 ps after global routing (port registers) | r10 |
 | `link_port` utilization, routed | 53% within one point | 51.8% (miss) | r10 |
 | `link_port` whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 groups passed, 9 failed | r10 |
-| `link_port` detailed-route markers | none | 29 after four iterations, before the routing ECO | r14 |
-| `link_port` setup and hold after global routing | 0 | -33.4 ps, +3.7 ps (global-route parasitics) | r14 |
+| `link_port` whole sign-off run, rebuilt | SIGNOFF PASS | SIGNOFF FAIL, 21 groups passed; routing, DRC, LVS, slack and electrical open (recorded in `runs/signoff.csv`) | r14 |
+| `link_port` setup and hold, sign-off | 0 | setup -20.2 ps (one grant input), hold -1.5 ps at FF, scan_shift hold -57.9 ps | r14 |
+| `link_port` detailed-route markers | none | 29 (3 shorts), routing ECO off | r14 |
+| `link_port` utilization, routed, rebuilt | 53% within one point | 52.3% | r14 |
 | `link_port` SLVT share | at most 32% | 17.6% | r10 |
 | `link_port` global-route overflow | none | none | r10 |
 | `link_port` core_clk skew and insertion, SS, routed | 100 ps, 600 ps | 44.0 ps, 340.2 ps | r10 |
@@ -105,15 +108,14 @@ Closed:
   (`make rate-switch`, `rate-switch-ff`, `rate-switch-fault`).
 
 Open:
-* The partition's rebuilt database (r14): the routing ECO of its 29
-  markers, which sit again on the slot gates' clock nets (the tree builder's
-  wider-spaced rule on about a hundred small gated trees is the cause found),
-  its final database, views and a whole `signoff run --record`. The first
-  whole run (r10) failed gatesim, routing, DRC, LVS, slack, clocks,
-  electrical and record. The fixes for gatesim (link reset and bench),
-  slack (shift hold, grant minimum, setup margin), clocks and electrical
-  are in r14 and not yet signed off. Routed utilization was 51.8% in r10;
-  r14 keeps the outline, which the shift hold buffers should bring to 53%.
+* The partition (r14): its whole `signoff run --record` fails on routing,
+  DRC and LVS (29 markers and 3 shorts on the slot gates' clock nets, where
+  about a hundred small gated trees carry the tree builder's wider-spaced
+  rule; the routing ECO stopped with DRT-1231 and is off), slack (setup
+  -20.2 ps on one grant input, hold -1.5 ps, shift hold -57.9 ps at the
+  input ports, whose core registers stand 79 ps after the all-domain mean
+  in shift) and electrical (slew up to 0.345 ns at FF on 26 pins).
+  gatesim, structure, clocks and the scan port buffers now pass.
 * The top (r15): insertion of 1,069 ps against 600 ps and skew of 577 ps.
   The partition trunks cut the nearest partition's arrival, but the top's
   own registers sit at about 750 ps behind the root balance, and the
