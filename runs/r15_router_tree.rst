@@ -136,11 +136,32 @@ before the register block's late branch. scan_clk must reach the cfg muxes
 as much later than the core mux as the divided clock does in the functional
 modes.
 
+A third trial (commit ``b9feea0``) adds the shift balance: a BUFx4 chain on
+each scan clock branch, sized from the functional arrivals and the trunk's
+measured 39.0 ps a stage, so that scan_clk reaches the cfg scan mux and each
+partition pin as much after the core scan mux as the functional clock
+reaches their counterparts::
+
+   Shift balance: u_clocks/u_cfg_scan_mux/_3_/A 450.6 ps after the core root, scan chain -272.7 ps, 28 buffers
+   Shift balance: u_port0/scan_clk 279.5 ps after the core root, scan chain -233.8 ps, 20 buffers
+   Shift balance: u_port3/scan_clk 266.4 ps after the core root, scan chain 77.9 ps, 7 buffers
+
+=============================  ============  ============  ============
+shift hold before its repair   r15           scan chains   shift balance
+=============================  ============  ============  ============
+worst (SS)                     -2,004.6 ps   -1,351.1 ps   -677.4 ps
+endpoints                      2,375         2,011         2,275
+=============================  ============  ============  ============
+
+The worst path is still cfg to core into the register block, whose branch
+arrives about 270 ps after the other core registers in both modes. The
+functional figures are unchanged (setup -214.5 ps, hold -646.1 ps after
+7,289 hold buffers). The shift repair was stopped after 780 passes at
+-632.8 ps, as it was not converging.
+
 Next
 ----
 
-* A delay on the scan clock's chains to the cfg muxes that matches the
-  divider's path, then the tree stage and shift hold again.
 
 * The late gated branches: an upsized gate and its first buffer beside it
   for the register block, and a tap higher in the tree for branches more

@@ -122,8 +122,9 @@ Open:
   register block behind its clock gate at 1,023 ps. Hold -646.8 ps on cfg to
   core paths into that block after 7,283 hold buffers, setup -214.5 ps. In
   shift, scan_clk reached the core scan mux 1.1 ns after its pin, and the
-  cfg and core sides are 700 ps apart; scan clock chains and a shift balance
-  are in the flow (commits 2b0745c and b9feea0) and being measured.
+  cfg and core sides were 700 ps apart. With scan clock chains and a shift
+  balance (commits 2b0745c and b9feea0) shift hold before repair went from
+  -2,004.6 to -677.4 ps, the rest being the register block's late branch.
 * The top's PHY receive budget: the partition's view carries its own
   insertion in the hold arc (143.2 ps at FF), while the top's budget counts
   from the port clock, because no top register runs on a PHY clock (-118.7
