@@ -92,9 +92,11 @@ Closed:
   settled, as the interface states. Gate-level runs of it on r10's
   netlists passed 45 of 48 on each netlist with these changes, the three
   misses being the link reset fault above, and were not repeated on r14.
-* The flow from synthesis through the clock tree, global and detailed
-  routing, the routing ECO of the last markers, the final database, SPEF,
-  GDS and views, with content stamps and databases saved after each stage.
+* The flow from synthesis through the clock tree, hold repair in shift,
+  global and detailed routing, a routing ECO stage for the last markers (off
+  for the partition since it stopped with DRT-1231 in r14), the final
+  database, SPEF, GDS and views, with content stamps and databases saved
+  after each stage.
   Each level's tree has a file of its own (`flow/LEVEL/cts.tcl`).
 * The partition's clock trees meet every skew and insertion limit on the
   routed database with its SPEF, at SS and FF (r10).
