@@ -159,6 +159,28 @@ functional figures are unchanged (setup -214.5 ps, hold -646.1 ps after
 7,289 hold buffers). The shift repair was stopped after 780 passes at
 -632.8 ps, as it was not converging.
 
+Global route
+------------
+
+A global route of the third trial's tree stage (before its shift repair),
+with the partition's layer reserve and no repair, in a session of its own
+(``global_route -allow_congestion``, 6 threads)::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0096] Final congestion report:
+   M2   1260510   270758   21.48%   0 / 0 / 0
+   M3   1968231   333452   16.94%   0 / 0 / 0
+   M4   2252965   422300   18.74%   0 / 0 / 0
+   M5   2161998   317788   14.70%   0 / 0 / 0
+   Total 10803138 1735265  16.06%   0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 1122247 um
+   [INFO GRT-0303] Global routing runtime = 00:05:20
+
+The extra iterations removed the first pass's overflow in about five
+minutes, against 134,993 left after 50 iterations in r13, so the PHY hold
+buffers were the cause of r13's congestion. The top keeps the partition's
+layer reserve.
+
 Next
 ----
 

@@ -34,3 +34,4 @@ r14,link_port,route,41210d4,,,,,29,,4 detailed iterations in 1 h 42 min; markers
 r15,router,cts,ba947e8,-214.5,-80949.1,-646.8,,,,r10 partition views; partition trunks; 7283 hold buffers; shift repair stopped at RSZ-0060
 r14,link_port,final,2fbcf38,-14.9,-58.8,-6.9,,29,6212,flow reports from the extracted SPEF; scan_shift hold -56.4; utilization 52.3%
 r14,link_port,signoff,2fbcf38,-20.2,,-57.9,,29,,21 groups passed; routing drc lvs slack electrical open; recorded
+r15,router,grt-probe,b9feea0,,,,0,,,global route of the tree stage without repair; no overflow after extra iterations in 5 min

@@ -24,8 +24,9 @@ shift, the grant pins' minimum), routed with 29 markers (the routing ECO
 stopped and is off), and signed off with `--record`: 21 groups pass, and
 routing, DRC, LVS, slack and electrical stay open. The top has been taken through its clock tree stage with
 chains of its own to the partition pins and for the scan clock (run r15),
-on views of the partition of r10. Its global route, detailed route and
-sign-off run have not been made. The open items stand in `signoff/pending`.
+on views of the partition of r10. A global route of that tree ends without
+overflow (r13 had failed on hold buffers along the PHY wires); its repair
+stages, detailed route and sign-off run have not been made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
