@@ -56,6 +56,7 @@ clock gates. Placement figures use ideal clocks, later ones the built tree.
 | `router` setup and hold after the tree | 0 at sign-off | -214.5 ps, -646.8 ps (r13: -257.2 ps, -274.9 ps) | r15 |
 | `router` core_clk skew and insertion, SS | 100 ps, 600 ps | 577.0 ps, 1,069.4 ps, partitions' registers counted (r13: 611, 1,083) | r15 |
 | `router` cfg_clk insertion, SS | 700 ps | 740.1 ps (r13: 766) | r15 |
+| `router` global-route overflow | none | none, on the tree stage's database before its global-route repair (r13: 134,993) | r15 |
 | `link_port` cells | estimate 20,000 | 26,058 at `IB_SLOTS` 96 | r10 |
 | `router` own cells | estimate 18,000 | 48,256 at `IB_SLOTS` 96 | r13 |
 | scan chains | at most 600 flops | 456 longest (`link_port`), 464 (`router`) | r10, r13 |
