@@ -155,8 +155,8 @@ levels, the mutants on `router`, the flow through placement of `link_port`
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean checkout of commit 8da1e6e with an empty HOME and 6 threads it
-took about 18 minutes (13 steps passed).
+On clean checkouts of commits 8da1e6e and d796be4 with an empty HOME and
+6 threads it took about 18 minutes (13 steps passed).
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
