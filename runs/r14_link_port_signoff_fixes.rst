@@ -151,5 +151,10 @@ What is left, read from the reports:
   func_full only.
 * The one setup miss is the grant input (``sw_grant_valid``), 20.2 ps over
   its 18% share.
-* The slew misses are at TT and FF only, on input buffer gates, and were not
-  read further.
+* The slew misses are at TT and FF only. The worst are the 62 loads of one
+  BUFx24 that placement's repair put in the input buffer (``place1118``,
+  84 to 106 fF of pins and wire), whose far pins read 345 ps at FF, and
+  the scan_en branch to the tx slot registers (324 ps)::
+
+     u_input_buffer/_14035_/B              320.00  345.06  -25.06 (VIOLATED)
+     u_tx_link/slot_q[37][2]$_DFFE_PP_/SE  320.00  323.95   -3.95 (VIOLATED)
