@@ -46,7 +46,7 @@ clock gates. Placement figures use ideal clocks, later ones the built tree.
 | `link_port` setup and hold, sign-off | 0 | setup -20.2 ps (one grant input), hold -1.5 ps at FF, scan_shift hold -57.9 ps | r14 |
 | `link_port` detailed-route markers | none | 29 (3 shorts), routing ECO off | r14 |
 | `link_port` utilization, routed, rebuilt | 53% within one point | 52.3% | r14 |
-| `link_port` SLVT share | at most 32% | 17.6% | r10 |
+| `link_port` SLVT share | at most 32% | 18.3% (17.6% in r10) | r14 |
 | `link_port` global-route overflow | none | none | r10 |
 | `link_port` core_clk skew and insertion, SS, routed | 100 ps, 600 ps | 44.0 ps, 340.2 ps | r10 |
 | `link_port` rx_clk skew and insertion, SS, routed | 80 ps, 350 ps | 39.5 ps, 283.1 ps | r10 |
