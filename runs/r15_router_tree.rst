@@ -82,6 +82,14 @@ behind ``u_request_gate`` is the worst: its clock gate is an ICGx1 at the
 west end that drives its subtree's first buffer through a long wire
 (91 ps from CLK to GCLK at FF), and its leaf wires take another 64 ps.
 
+The third trial's tree stage, drawn by ``flow/layout_image.py`` from its
+DEF with the partitions of r10: the AXI slave, bridge and register block
+(cyan) lie spread along the west end of the band, far from the core root at
+the south centre, and the clock gates' subtrees (magenta) cluster over the
+home-agent ports and the allocator.
+
+.. image:: pictures/router_cts_r15.png
+
 Hold paths
 ----------
 
