@@ -35,3 +35,4 @@ r15,router,cts,ba947e8,-214.5,-80949.1,-646.8,,,,r10 partition views; partition 
 r14,link_port,final,2fbcf38,-14.9,-58.8,-6.9,,29,6212,flow reports from the extracted SPEF; scan_shift hold -56.4; utilization 52.3%
 r14,link_port,signoff,2fbcf38,-20.2,,-57.9,,29,,21 groups passed; routing drc lvs slack electrical open; recorded
 r15,router,grt-probe,b9feea0,,,,0,,,global route of the tree stage without repair; no overflow after extra iterations in 5 min
+r15,router,cts,b9feea0,-214.5,-80783.2,-646.1,,,,third trial with scan clock chains and shift balance; 7289 hold buffers; shift hold -677.4 before repair (was -2004.6); repair stopped
