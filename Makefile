@@ -38,6 +38,8 @@ image_lefs = $(sort $(call level_lefs,$(1)) $(foreach b,$(BLOCKS_$(1)),$(call le
 image_block_defs = $(foreach b,$(BLOCKS_$(1)),$(B)/$(b)/$(if $(filter place,$(VIEW_STAGE)),place,final).odb)
 image_blocks = $(foreach b,$(BLOCKS_$(1)),$(b)=$(B)/$(b)/$(if $(filter place,$(VIEW_STAGE)),place,final).def)
 
+timing_eco_script = $(or $(wildcard flow/$(1)/timing_eco.sh),flow/timing_eco.sh)
+
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 # run_tool LOG COMMAND: the whole output goes to the log, and its end to the
@@ -148,12 +150,13 @@ $(B)/$(1)/route_eco.odb: $(B)/$(1)/route_eco.stamp
 # The last timing and slew misses of the routed database are mended by a
 # scripted ECO of its own sessions: physical repair, one route of the nets
 # that it touched, then flavour swaps (flow/timing_eco.tcl).
+# A level may bring its own steps (flow/LEVEL/timing_eco.sh and .tcl).
 $(B)/$(1)/timing_eco.stamp: FORCE $(B)/$(1)/route_eco.odb
-	@scripts/stamp $$@ $$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) -- flow/platform.tcl flow/timing_eco.tcl flow/timing_eco.sh \
-	  $$(SDC_$(1)) $(B)/$(1)/route_eco.odb
+	@scripts/stamp $$@ $$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) -- flow/platform.tcl flow/timing_eco.tcl $$(call timing_eco_script,$(1)) \
+	  $$(wildcard flow/$(1)/timing_eco.tcl) $$(SDC_$(1)) $(B)/$(1)/route_eco.odb
 
 $(B)/$(1)/timing_eco.odb: $(B)/$(1)/timing_eco.stamp
-	@$$(call run_tool,$(B)/$(1)/timing_eco.log,$$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) flow/timing_eco.sh $(B)/$(1))
+	@$$(call run_tool,$(B)/$(1)/timing_eco.log,$$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) $$(call timing_eco_script,$(1)) $(B)/$(1))
 	@grep -E "^Timing ECO (check|route|off)" $(B)/$(1)/timing_eco.log
 
 $(B)/$(1)/final.stamp: FORCE $(B)/$(1)/timing_eco.odb

@@ -62,7 +62,9 @@ ROUTE_ECO_router ?= 0
 # The routed partition of r19 and r20 missed setup by 10.3 ps on the input
 # into the replay pair's write enable (a hold buffer on that input), slew on
 # seven pins of one input buffer net and shift hold by 1.5 ps. The timing
-# ECO stage mends them on the routed database (trial r21). The top keeps
-# its routed database until its tree is redone.
+# ECO stage mends them on the routed database (trial r21). The routed top of
+# r25 missed setup by 104.3 ps on 51 endpoints, hold by 36.1 ps at SS and
+# 63.9 ps in shift at FF, slew on 73 pins and clock slew on 53; its ECO
+# repairs one corner a session (flow/router/timing_eco.tcl, trial r26).
 TIMING_ECO_link_port ?= 1
-TIMING_ECO_router ?= 0
+TIMING_ECO_router ?= 1

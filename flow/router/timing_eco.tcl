@@ -1,0 +1,261 @@
+# TIMING ECO OF THE TOP
+# The shared steps of flow/timing_eco.tcl (extract, select, route and the
+# flavour swaps) run as they are. The top's physical repair is split by
+# corner, one corner a session: with SS and FF loaded together, the divided
+# cfg_clk takes the slow corner's latency up to its divider at FF too, and
+# hold repair then chases misses of 170 ps or more on the cfg registers that
+# FF alone meets (the global route of r25 spent 40 minutes on them and added
+# 9 buffers). The steps of the top:
+#   clock_slew   TT: the clock pins over the clock slew target get repeaters
+#                on their leaf wires, and the forwarded clock outputs their
+#                port buffers
+#   repair_ss    SS, func_full: the selected hold buffers come off, then slew,
+#                setup and the hold misses that SS shows; the nets whose setup
+#                slack at SS stays under the guard are listed
+#   hold_ff_func, hold_ff_shift  FF: hold, with the listed nets held, since
+#                an FF session cannot see what a hold buffer costs at SS
+source flow/timing_eco.tcl
+
+# Setup slack at SS under which a net takes no hold buffer in the FF
+# sessions. A hold buffer that mends an FF miss of up to 75 ps (the worst of
+# r25 with the margin) costs about twice that at SS.
+set guard_ps 150.0
+
+# Clock pins are held under the sign-off's clock slew bar of 60 ps at TT with
+# 5 ps to spare, and no leaf wire segment is left longer than this.
+set clock_slew_target_ps 55.0
+set clock_segment_um 60.0
+
+proc insert_load_buffer {net loads name master location} {
+  set buffer [make_instance $name $master]
+  set buffer_net [make_net ${name}_net]
+  foreach load $loads {
+    disconnect_pin $net $load
+    connect_pin $buffer_net $load
+  }
+  connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+  connect_pin $buffer_net [get_pins -of_objects $buffer -filter "direction == output"]
+  place_inst -name $name -location $location -status PLACED
+  return $buffer
+}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A clock leaf net whose load pins are over the target: the loads further
+# than a segment from the driver move behind a buffer at their centre, and
+# buffers go on the wire from the driver to it, one every segment.
+set clock_repeaters 0
+proc repeat_clock_net {net} {
+  global clock_repeaters clock_segment_um flop_tag
+  set master BUFx12f_ASAP7_75t_$flop_tag
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    return 0
+  }
+  # A weak driver, such as the last buffer of a balance chain with a
+  # cluster of registers behind it, takes the root buffer's size.
+  set driver_cell [get_cells -of_objects $driver]
+  if {[regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_(R|L|SL)$} [get_property $driver_cell ref_name] -> size vt]} {
+    replace_cell $driver_cell BUFx12f_ASAP7_75t_$vt
+    puts "Timing ECO clock slew: [get_full_name $driver_cell] from BUFx$size to BUFx12f"
+  }
+  set origin [pin_xy $driver]
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set xy [pin_xy $load]
+    if {[distance $origin $xy] > $clock_segment_um / 2.0} {
+      lappend far $load
+      set sx [expr {$sx + [lindex $xy 0]}]
+      set sy [expr {$sy + [lindex $xy 1]}]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "Timing ECO clock slew: [get_full_name $net] has no load further than [expr {$clock_segment_um / 2.0}] um"
+    return 0
+  }
+  set centre [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]]
+  set added 0
+  set loads $far
+  set target $centre
+  while {1} {
+    incr clock_repeaters
+    set name clock_repeater_$clock_repeaters
+    set buffer [insert_load_buffer $net $loads $name $master $target]
+    incr added
+    set loads [list [get_pins -of_objects $buffer -filter "direction == input"]]
+    set gap [distance $origin $target]
+    if {$gap <= $clock_segment_um} {
+      break
+    }
+    # The next repeater one segment back towards the driver
+    set fraction [expr {$clock_segment_um / $gap}]
+    set target [list \
+      [expr {[lindex $target 0] + ([lindex $origin 0] - [lindex $target 0]) * $fraction}] \
+      [expr {[lindex $target 1] + ([lindex $origin 1] - [lindex $target 1]) * $fraction}]]
+  }
+  puts [format "Timing ECO clock slew: %s, %d loads at %.0f um from the driver, %d repeaters" \
+    [get_full_name $net] [llength $far] [distance $origin $centre] $added]
+  return $added
+}
+
+# The nets whose worst setup slack at SS is under the guard, by their
+# driver, with that slack in ps
+proc write_guard {} {
+  global guard_ps out
+  set handle [open $out/timing_eco_guard.txt w]
+  puts $handle "# net and setup slack in ps, for the nets under $guard_ps ps at SS, func_full"
+  set count 0
+  set index 0
+  set pins [get_pins -hierarchical -filter "direction == output" *]
+  set ports [get_ports -filter "direction == input" *]
+  set drivers [concat $pins $ports]
+  foreach driver $drivers {
+    if {[incr index] > [llength $pins]} {
+      set db_net [[[ord::get_db_block] findBTerm [get_full_name $driver]] getNet]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+      set db_net [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
+    }
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $guard_ps} {
+      puts $handle [list [$db_net getName] [format %.1f $slack]]
+      incr count
+    }
+  }
+  close $handle
+  puts "Timing ECO guard: $count nets under $guard_ps ps at SS, [llength $drivers] drivers read"
+}
+
+# Hold repair at FF in two passes. The first holds every listed net, so that
+# only paths with the guard's room take buffers. A buffer that mends a miss
+# of M ps at FF costs about 2 (M + margin) ps at SS, so the second pass
+# holds only the nets whose SS slack is under 2.2 times what the worst
+# remaining miss and the margin ask. The guard is set on the database's
+# nets, whose names the timer would read as patterns.
+proc hold_guarded {} {
+  set block [ord::get_db_block]
+  set guard {}
+  foreach row [read_names timing_eco_guard] {
+    lassign $row name slack
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "timing ECO: guarded net $name is missing"
+    }
+    lappend guard [list $net $slack]
+  }
+  set limit $::guard_ps
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set held {}
+    foreach row $guard {
+      lassign $row net slack
+      if {$slack < $limit} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    # No held net may have gained a hold buffer.
+    set touched 0
+    foreach net $held {
+      $net setDoNotTouch 0
+      foreach iterm [$net getITerms] {
+        if {![dict exists $::masters [[$iterm getInst] getName]]} {
+          incr touched
+        }
+      }
+    }
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "Timing ECO guard pass %d: %d nets under %.1f ps held, %d new cells on them, hold %.1f ps" \
+      $pass [llength $held] $limit $touched $worst]
+    if {$touched > 0} {
+      error "timing ECO: hold repair put cells on held nets"
+    }
+    if {$worst >= 0} {
+      break
+    }
+    set limit [expr {min($::guard_ps, 2.2 * ($::env(HOLD_MARGIN_PS) - $worst))}]
+  }
+}
+
+switch $step {
+  clock_slew {
+    load_stage $eco_in tt
+    edit_session func_full tt
+    write_snapshot
+    remove_fillers
+    set nets {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin slew_max] > $clock_slew_target_ps} {
+        set net [get_nets -of_objects $pin]
+        if {[get_full_name $net] ni $nets} {
+          lappend nets [get_full_name $net]
+        }
+      }
+    }
+    puts "Timing ECO clock slew: [llength $nets] leaf nets with pins over $clock_slew_target_ps ps at TT"
+    foreach name $nets {
+      repeat_clock_net [get_nets $name]
+    }
+    # The forwarded clocks leave through port buffers, as every data port
+    # does; the placement leaves them out with the other clock ports.
+    set ::port_buffer_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^port_buffer_([0-9]+)$} [$inst getName] -> number]} {
+        set ::port_buffer_count [expr {max($::port_buffer_count, $number)}]
+      }
+    }
+    puts "Timing ECO clock slew: [buffer_bare_ports {core_clk_out cfg_clk_out} BUFx12f_ASAP7_75t_$flop_tag] forwarded clock port buffers"
+    legalise_new_cells
+    report_state "after clock repeaters, TT func_full"
+    stage_done timing_eco_clock
+  }
+  repair_ss {
+    load_stage $out/timing_eco_clock.odb ss
+    edit_session func_full ss
+    set hold_buffers [read_names timing_eco_hold_buffers]
+    puts "Timing ECO repair: [llength $hold_buffers] hold buffers come off"
+    # remove_buffers with no name strips every buffer, the tree too.
+    if {[llength $hold_buffers] > 0} {
+      remove_buffers {*}$hold_buffers
+    }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10 -max_wire_length 150
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    legalise_new_cells
+    report_state "after repair, SS func_full"
+    write_guard
+    stage_done timing_eco_ss
+  }
+  hold_ff_func {
+    load_stage $out/timing_eco_ss.odb ff
+    edit_session func_full ff
+    hold_guarded
+    legalise_new_cells
+    report_state "after repair, FF func_full"
+    stage_done timing_eco_func
+  }
+  hold_ff_shift {
+    load_stage $out/timing_eco_func.odb ff
+    edit_session scan_shift ff
+    hold_guarded
+    legalise_new_cells
+    report_state "after repair, FF scan_shift"
+    stage_done timing_eco_shift
+  }
+}
