@@ -14,6 +14,8 @@
 #                slack at SS stays under the guard are listed
 #   hold_ff_func, hold_ff_shift  FF: hold, with the listed nets held, since
 #                an FF session cannot see what a hold buffer costs at SS
+#   route_top    the shared route step, which also frees the nets of pins
+#                that the detailed route finds without access, and again
 source flow/timing_eco.tcl
 
 # Setup slack at SS under which a net takes no hold buffer in the FF
@@ -257,5 +259,73 @@ switch $step {
     legalise_new_cells
     report_state "after repair, FF scan_shift"
     stage_done timing_eco_shift
+  }
+  route_top {
+    # ROUTE
+    # As the shared route step: every net whose pins changed in the edit
+    # steps loses its wires, every net gets new guides, and the detailed
+    # route keeps the wires that stand. The trial on r25 stopped 20 minutes
+    # in with DRT-1231 (a scan enable pin without an access point, on a net
+    # that the edits had not touched), as the route ECO stage once did: the
+    # nets of such pins lose their wires too, and the route runs again, up
+    # to three times.
+    load_stage $out/timing_eco_shift.odb
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+    set block [ord::get_db_block]
+    set before [read_snapshot]
+    set after [net_snapshot]
+    set destroyed 0
+    dict for {name pins} $after {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr destroyed
+      }
+    }
+    puts "Timing ECO route: $destroyed nets to route again"
+    global_route -congestion_report_file $out/timing_eco_congestion.rpt
+    filler_placement [fill_cell_masters]
+    global_connect
+    check_placement -verbose
+    # tee runs its command without the caller's variables, so it takes a list.
+    set route_command [list detailed_route -output_drc $out/timing_eco_drc.rpt -or_seed 1 -droute_end_iter 8 -verbose 1]
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {tee -file $out/timing_eco_route_attempt.log $route_command} message]
+      if {!$failed} {
+        break
+      }
+      set handle [open $out/timing_eco_route_attempt.log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+        error "timing ECO route attempt $attempt: $message"
+      }
+      foreach {line name} $pins {
+        set iterm [$block findITerm [string map {\\ ""} $name]]
+        if {$iterm eq "NULL"} {
+          error "timing ECO route: no pin $name in the database"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "Timing ECO route: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, their nets lose their wires"
+    }
+    if {![design_is_routed]} {
+      error "unrouted nets remain"
+    }
+    set report [open $out/timing_eco_drc.rpt]
+    puts "Timing ECO route: [regexp -all {violation type:} [read $report]] markers after the route"
+    close $report
+    check_antennas -report_file $out/timing_eco_antennas.rpt
+    if {[file size $out/timing_eco_antennas.rpt] > 0} {
+      error "antenna violations remain, see $out/timing_eco_antennas.rpt"
+    }
+    check_supplies -cells
+    stage_done timing_eco_route
   }
 }
