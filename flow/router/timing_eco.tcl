@@ -303,7 +303,16 @@ switch $step {
         error "timing ECO route attempt $attempt: $message"
       }
       foreach {line name} $pins {
-        set iterm [$block findITerm [string map {\\ ""} $name]]
+        # The instance's own name holds slashes, so the pin's name is split
+        # at the last one. The database keeps the escapes of some names and
+        # not of others.
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
         if {$iterm eq "NULL"} {
           error "timing ECO route: no pin $name in the database"
         }
