@@ -24,6 +24,6 @@ run() {
 
 # Clock leaf repeaters and physical repair by corner, then one route of the
 # touched nets
-run "$out/route_eco.odb" extract select clock_slew repair_ss hold_ff_func hold_ff_shift route_top
+run "$out/route_eco.odb" extract select clock_slew repair_ss hold_ff_func hold_ff_shift root_mux route_top
 # Flavour swaps on the new wires, then the setup that they leave
-run "$out/timing_eco_route.odb" extract setup hold_shift hold_func check_full check_half
+run "$out/timing_eco_route.odb" extract setup protect hold_shift_top hold_func_top check_full check_half

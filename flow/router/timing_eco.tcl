@@ -14,14 +14,20 @@
 #                slack at SS stays under the guard are listed
 #   hold_ff_func, hold_ff_shift  FF: hold, with the listed nets held, since
 #                an FF session cannot see what a hold buffer costs at SS
-#   route_top    the shared route step, which also frees the nets of pins
-#                that the detailed route finds without access, and again
+#   root_mux     the delay chain ahead of the root mux's registers comes out
+#   route_top    every signal net routed again from new guides
+#   protect, hold_shift_top, hold_func_top  the shared hold swaps, which
+#                keep off the cells of paths with little setup slack at SS
 source flow/timing_eco.tcl
 
 # Setup slack at SS under which a net takes no hold buffer in the FF
 # sessions. A hold buffer that mends an FF miss of up to 75 ps (the worst of
 # r25 with the margin) costs about twice that at SS.
 set guard_ps 150.0
+
+# The hold swaps keep off the cells of paths under this setup slack at SS,
+# since a path's swaps can slow it by more than one cell's share.
+set protect_ps 100.0
 
 # Clock pins are held under the sign-off's clock slew bar of 60 ps at TT with
 # 5 ps to spare, and no leaf wire segment is left longer than this.
@@ -260,31 +266,131 @@ switch $step {
     report_state "after repair, FF scan_shift"
     stage_done timing_eco_shift
   }
+  root_mux {
+    # ROOT MUX REGISTERS
+    # The tree builder balanced the root mux's full-rate registers against
+    # the registers behind the mux with 30 delay buffers, so at SS their
+    # enable reached the mux's gate some 630 ps after the clock fell, in the
+    # high phase, and the rate-switch simulation of r25 saw high pulses of
+    # 140 and 267 ps on the core root clock. The sign-off modes hold these
+    # registers by case analysis, so static timing cannot see it. The chain
+    # is taken out, and the buffer behind it takes the port's net.
+    load_stage $out/timing_eco_shift.odb ss
+    set port_net [get_nets [[[[ord::get_db_block] findBTerm core_full_clk] getNet] getName]]
+    set chain {}
+    set net $port_net
+    while {1} {
+      set next ""
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match delaybuf_* [get_full_name $cell]]} {
+          set next $cell
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend chain $next
+      set net [get_nets -of_objects [get_pins -of_objects $next -filter "direction == output"]]
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $chain] == 0 || [llength $loads] != 1} {
+      error "timing ECO: no delay chain with one load behind core_full_clk ([llength $chain] buffers, [llength $loads] loads)"
+    }
+
+    # Every register behind the chain must belong to the root mux.
+    set front [list $net]
+    set registers 0
+    while {[llength $front] > 0} {
+      set next_front {}
+      foreach fanout $front {
+        foreach load [get_pins -of_objects $fanout -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend next_front [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          } elseif {[string match *u_core_root.* [get_full_name $cell]]} {
+            incr registers
+          } else {
+            error "timing ECO: [get_full_name $load] behind the delay chain is not a root mux register"
+          }
+        }
+      }
+      set front $next_front
+    }
+    set load [lindex $loads 0]
+    disconnect_pin $net $load
+    connect_pin $port_net $load
+    foreach cell $chain {
+      set name [get_full_name $cell]
+      foreach pin [get_pins -of_objects $cell] {
+        disconnect_pin [get_nets -of_objects $pin] $pin
+      }
+      delete_instance $name
+    }
+    puts "Timing ECO root mux: [llength $chain] delay buffers taken out ahead of $registers root mux registers"
+    stage_done timing_eco_mux
+  }
+  protect {
+    # The cells on paths with under protect_ps of setup slack at SS after the
+    # setup swaps, which the hold swaps leave alone. In r26's first ECO the
+    # shared hold swaps slowed 1,500 cells for shift hold and took SS setup
+    # from -23.7 to -48.3 ps.
+    timing_session $out/timing_eco_setup.odb ss func_full
+    set handle [open $out/timing_eco_protect.txt w]
+    puts $handle "# instances with an output under $protect_ps ps of setup slack at SS, func_full"
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $protect_ps} {
+        puts $handle [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+        incr count
+      }
+    }
+    close $handle
+    puts "Timing ECO protect: $count cells under $protect_ps ps at SS"
+  }
+  hold_shift_top {
+    timing_session $out/timing_eco_setup.odb ff scan_shift
+    report_state "before, FF scan_shift"
+    swap_paths min $hold_margin -1 hold_shift [concat [read_swaps setup] [read_names timing_eco_protect]]
+    fix_slew hold_shift
+    report_state "after, FF scan_shift"
+    write_swaps hold_shift
+    stage_done timing_eco_hold_shift
+  }
+  hold_func_top {
+    timing_session $out/timing_eco_hold_shift.odb ff func_full
+    report_state "before, FF func_full"
+    swap_paths min $hold_margin -1 hold_func [concat [read_swaps setup] [read_swaps hold_shift] [read_names timing_eco_protect]]
+    fix_slew hold_func
+    report_state "after, FF func_full"
+    write_swaps hold_func
+    stage_done timing_eco
+  }
   route_top {
     # ROUTE
-    # As the shared route step: every net whose pins changed in the edit
-    # steps loses its wires, every net gets new guides, and the detailed
-    # route keeps the wires that stand. The trial on r25 stopped 20 minutes
-    # in with DRT-1231 (a scan enable pin without an access point, on a net
-    # that the edits had not touched), as the route ECO stage once did: the
-    # nets of such pins lose their wires too, and the route runs again, up
-    # to three times.
-    load_stage $out/timing_eco_shift.odb
+    # The first route of r26 kept the wires that stood and routed 4,579
+    # changed nets again among them. It stopped on a pin without access
+    # (DRT-1231), and its second attempt ended its eight iterations with
+    # 7,563 markers (shorts and end-of-line spacing beside the new cells),
+    # which stood still from the fourth. Every signal net now loses its
+    # wires, and the top is routed again from new guides, with the layer
+    # adjustments of the global route stage, as the route stage did without
+    # a marker in r24 and r25.
+    load_stage $out/timing_eco_mux.odb
     set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
     set block [ord::get_db_block]
-    set before [read_snapshot]
-    set after [net_snapshot]
     set destroyed 0
-    dict for {name pins} $after {
-      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
     puts "Timing ECO route: $destroyed nets to route again"
+    set_global_routing_layer_adjustment M2 0.55
+    set_global_routing_layer_adjustment M3 0.45
+    set_global_routing_layer_adjustment M4-$::env(MAX_LAYER) 0.2
     global_route -congestion_report_file $out/timing_eco_congestion.rpt
     filler_placement [fill_cell_masters]
     global_connect

@@ -95,8 +95,6 @@ module rate_switch_tb;
   // their clocks at the router's registers. The bench measures that arrival
   // in reset at the home-agent and AXI registers that the run script names,
   // modulo the period, and +agent_delay_ns sets both delays instead.
-  real core_out_rise = -1.0;
-  real core_out_period = CORE_NS;
   real cfg_out_rise = -1.0;
   real cfg_out_period = 2.0 * CORE_NS;
   real core_delay_ns = 0.0;
@@ -111,21 +109,31 @@ module rate_switch_tb;
     return value < 0.0 ? 0.0 : value;
   endfunction
 
-  always @(posedge core_clk_out) begin
-    if (core_out_rise >= 0.0)
-      core_out_period = $realtime - core_out_rise;
-    core_out_rise = $realtime;
-  end
-
   always @(posedge cfg_clk_out) begin
     if (cfg_out_rise >= 0.0)
       cfg_out_period = $realtime - cfg_out_rise;
     cfg_out_rise = $realtime;
   end
 
+  // The forwarded clock leaves the root tree long before its leaves, so the
+  // home-agent register can trail core_clk_out by more than half a period
+  // (612 ps at SS on r25). Both are timed from the same root edge to tell
+  // that lag from a register that leads.
+  real root_rise = -1.0;
+  real core_out_insertion = -1.0;
+
+  always @(posedge dut.`CORE_MUX_OUT)
+    root_rise = $realtime;
+
+  always @(posedge core_clk_out)
+    if (!delays_fixed && root_rise >= 0.0)
+      core_out_insertion = modulo($realtime - root_rise, CORE_NS);
+
   always @(posedge dut.`HA_REGISTER.CLK)
-    if (!delays_fixed && core_out_rise >= 0.0) begin
-      core_delay_ns = modulo($realtime - core_out_rise, core_out_period);
+    if (!delays_fixed && root_rise >= 0.0 && core_out_insertion >= 0.0) begin
+      core_delay_ns = modulo($realtime - root_rise, CORE_NS) - core_out_insertion;
+      if (core_delay_ns < 0.0)
+        core_delay_ns = 0.0;
       core_measured = 1'b1;
     end
 
@@ -150,12 +158,10 @@ module rate_switch_tb;
     else if (!core_measured || !cfg_measured)
       fail("no clock edge reached the home-agent or AXI register in reset");
 
-    // A register clock that arrives ahead of its forwarded clock would need
-    // a negative delay, and the agents then take the forwarded clock as it
-    // is. Wrapping it to a delay of nearly a period would put the agents'
-    // edges half a cycle late after a switch to half rate.
-    if (core_delay_ns > core_out_period / 2.0)
-      core_delay_ns = 0.0;
+    // An AXI register clock that arrives ahead of cfg_clk_out would need a
+    // negative delay, and the master then takes the forwarded clock as it
+    // is. Wrapping it to a delay of nearly a period would put the master's
+    // edges half a cycle late.
     if (cfg_delay_ns > cfg_out_period / 2.0)
       cfg_delay_ns = 0.0;
     info($sformatf("agents follow core_clk_out by %0.3f ns and the AXI master cfg_clk_out by %0.3f ns",
