@@ -76,3 +76,6 @@ r24,router,rate_switch,0bb0cf7,,,,,,,RATE_SWITCH FAIL with SS delays: 15 of 247 
 r25,router,signoff,a56935f,-104.3,-758,-63.9,,0,,setup 51 endpoints; hold -36.1 SS -18.7 FF func; output hold -26.4 scan_out[67] shift FF; LVS placement pass; routing clean (only its empty pending row); clocks and DRC in the record
 r25,router,checks,a56935f,,,,,,,clock tree FAIL (core_clk skew 428.8 ps insertion 823.2 ps SS); own power and IR FAIL (VDD 1.557% VSS 2.029%); scan flush PASS both levels; floorplan and scan chain checks PASS with the script of 1430b46 (the checkout of a56935f still had the west-only pin table and failed pin_sides)
 r25,router,flat_timing,a56935f,-145.4,,-72.5,,,,flat timing FAIL: setup func_full SS; hold scan_shift FF (-27.6 ps FF func)
+r26,router,timing_eco,9b2e69c,-28.9,,-25.3,,0,,flow figures after the top's timing ECO on r25's route: clock repeaters and port buffers at TT; repair at SS; guarded hold at FF (547 + 1403 buffers); root mux delay chain out; full reroute 0 markers in 64 min; func_half setup +9.3
+r26,router,signoff,9b2e69c,-28.9,-153,-38.4,,0,,SIGNOFF FAIL 24 passed; clocks passes without its pending row; setup 7 endpoints; hold -18.7 FF func (59) and -38.4 shift FF (145); slew 63 SS 62 TT 82 FF pins; no bare port
+r26,router,checks,9b2e69c,-43.7,,-41.0,,,,flat timing FAIL; clock tree FAIL (skew 386.8 insertion 792.9 SS; cfg_clk 694.1); own IR FAIL VDD 1.543% VSS 1.571%; scan flush four-state band cut floorplan PASS; rate switch SS PASS 1445 s
