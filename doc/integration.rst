@@ -82,9 +82,12 @@ agents and the master must be clocked from these pins.
 The home-agent and AXI budgets count from the mean arrival of ``core_clk``
 and ``cfg_clk`` at the router's own registers, not from the forwarded pins.
 The chip therefore delays ``core_clk_out`` and ``cfg_clk_out`` so that the
-agents' and the master's registers are clocked at that mean arrival. The
-latency from each forwarded pin to the mean arrival is not measured yet,
-because the router's clock tree has not been built.
+agents' and the master's registers are clocked at that mean arrival. On the
+routed router of run r25 the home-agent registers trail ``core_clk_out`` by
+612 ps at SS and 350 ps at FF (gate-level simulation with the SDF of each
+corner). A fixed delay cannot match both corners, so the chip must follow
+the router's own corner, for example with a delay line built from the same
+cells, or take the difference as skew in its budget.
 
 The PHY clocks are asynchronous to the core and to each other. The PHY
 samples ``phyN_tx_word`` on its own transmit clock, so the transmit budget
@@ -287,29 +290,31 @@ Notes on the views:
 * The router's Liberty rests on the partition's Liberty as handed off, and
   the script checks that the two agree.
 
-``make handoff`` wrote both folders from the final databases of run r24
+``make handoff`` wrote both folders from the final databases of run r26
 (11 files each), and every SDC read back gave the same slack as the
-project's constraints (the router's func_full: setup -123.8 ps, hold
--53.1 ps at SS). No Liberty reference is committed, so the script compared
-none. The router's database of r24 is not signed off, so these views are
+project's constraints (the router's func_full: setup -28.9 ps, hold
++1.3 ps at SS). No Liberty reference is committed, so the script compared
+none. The router's database of r26 is not signed off, so these views are
 not for release.
 
 Open items
 ----------
 
 The router is not signed off. The misses that stand open in the sign-off's
-pending list, from the routed router of run r25:
+pending list, from the routed router of run r26 after its timing ECO:
 
-* Setup misses by 104.3 ps at SS on 51 endpoints, led by crossbar outputs
-  into the western partition, and hold by 18.7 ps at FF (63.9 ps in
-  ``scan_shift``).
-* ``core_clk`` skew is 428.8 ps and insertion 823.2 ps at SS against 100 ps
-  and 600 ps, the partitions' registers counted.
-* Clock slew at TT misses on 49 register pins (run r24), data slew at SS
-  on 73 pins, and ``core_clk_out`` and ``cfg_clk_out`` have no port buffer.
-* Static IR drop reads 2.03% on VSS against the router's share of 1.5%.
-* The gate-level rate switch fails on the routed netlists (runs r20 and
-  r24) while the router misses setup and hold at SS.
+* Setup misses by 28.9 ps at SS on 7 endpoints (the allocator's answer
+  registers), hold by 18.7 ps at FF on 59 endpoints (home-agent buffer
+  outputs into the crossbar) and by 38.4 ps in ``scan_shift`` on 145.
+* ``core_clk`` skew is 386.8 ps and insertion 792.9 ps at SS against 100 ps
+  and 600 ps, the partitions' registers counted. ``cfg_clk`` insertion is
+  694.1 ps against 700 ps.
+* Data slew at SS is over 0.32 ns on 63 pins of the home-agent port logic.
+* Static IR drop reads 1.571% on VSS against the router's share of 1.5%
+  (the project's check, with an assumed activity).
+
+The rate-switch simulation passes on the netlists of r26 with the SDF of SS
+(1,445 s) and of FF (1,255 s).
 
 Measured on r24 and within their budgets: the PHY receive hold at FF
 (+9.6 ps) and the PHY transmit setup at SS (+20.6 ps), counted from the
