@@ -338,16 +338,26 @@ check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.o
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks. A level's verdict is kept in its log.
+# then the project's own checks. A level's verdict is kept in its log. The
+# partition's sign-off runs beside the top's build, and the checks beside the
+# top's sign-off, which reads nothing that they write; each step's start is
+# stamped in build/signoff_times.txt.
 .PHONY: signoff
 signoff:
+	@echo "start partition $$(date -u +%FT%TZ)" > $(B)/signoff_times.txt
 	$(MAKE) gds-link_port views-link_port
-	-signoff run $(SIGNOFF_link_port) 2>&1 | tee $(B)/signoff_link_port.log
-	$(MAKE) gds-router
-	-signoff run $(SIGNOFF_router) 2>&1 | tee $(B)/signoff_router.log
-	-$(MAKE) -k checks 2>&1 | tee $(B)/checks.log
+	@echo "start top, partition sign-off beside it $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
+	{ signoff run $(SIGNOFF_link_port) > $(B)/signoff_link_port.log 2>&1; \
+	  echo "end partition sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
+	$(MAKE) gds-router; status=$$?; wait; exit $$status
+	@echo "start top sign-off and checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
+	{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; \
+	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
+	$(MAKE) -k checks > $(B)/checks.log 2>&1; \
+	echo "end checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; wait
 	@grep -h "^SIGNOFF" $(B)/signoff_link_port.log $(B)/signoff_router.log
 	@grep -h "^Check" $(B)/checks.log
+	@cat $(B)/signoff_times.txt
 
 # CI
 # The main partition goes through placement with its checks, the top through
