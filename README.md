@@ -117,8 +117,8 @@ It runs the unit benches, the band cut check's two cases,
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean checkout of commit b73a1f1 with an empty HOME and 6 threads it
-took about 14 minutes (14 steps passed).
+On a clean checkout of commit 2150bc6 with an empty HOME and 8 threads it
+took 10 minutes 35 seconds (14 steps passed).
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
