@@ -79,3 +79,7 @@ r25,router,flat_timing,a56935f,-145.4,,-72.5,,,,flat timing FAIL: setup func_ful
 r26,router,timing_eco,9b2e69c,-28.9,,-25.3,,0,,flow figures after the top's timing ECO on r25's route: clock repeaters and port buffers at TT; repair at SS; guarded hold at FF (547 + 1403 buffers); root mux delay chain out; full reroute 0 markers in 64 min; func_half setup +9.3
 r26,router,signoff,9b2e69c,-28.9,-153,-38.4,,0,,SIGNOFF FAIL 24 passed; clocks passes without its pending row; setup 7 endpoints; hold -18.7 FF func (59) and -38.4 shift FF (145); slew 63 SS 62 TT 82 FF pins; no bare port
 r26,router,checks,9b2e69c,-43.7,,-41.0,,,,flat timing FAIL; clock tree FAIL (skew 386.8 insertion 792.9 SS; cfg_clk 694.1); own IR FAIL VDD 1.543% VSS 1.571%; scan flush four-state band cut floorplan PASS; rate switch SS PASS 1445 s
+r27,link_port,signoff,2150bc6,2.1,,2.2,,0,,make signoff from a clean checkout at 8 threads; partition repeats r22 and r24 (timing ECO check setup 1.5 hold 8.7); SIGNOFF PASS 28 groups (lock passes in the project checkout)
+r27,router,route,2150bc6,,,,,0,,first invocation killed for memory 13 min into the detailed route; resumed by make from the saved global route (-64.5 / -181.5 ps as r25); 0 markers in 3995 s
+r27,router,signoff,2150bc6,-28.9,-153,-38.4,,0,,SIGNOFF OPEN 25 passed; open power ir (tool:) slack electrical on their pending rows; record passes; every figure equal to r26
+r27,router,checks,2150bc6,-43.7,,-41.0,,,,flat timing FAIL; clock tree FAIL (skew 386.8 insertion 792.9 SS); own IR FAIL VDD 1.543% VSS 1.571%; scan flush four-state band cut floorplan PASS; make signoff 5 h 46 min in two invocations
