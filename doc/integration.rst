@@ -222,16 +222,16 @@ cell. The levels' drops add, so each level has half of it.
 =============  ========  ====================  ========================
 level          IR share  IR drop, worst rail   power at TT
 =============  ========  ====================  ========================
-``router``     1.5%      2.03% (VSS), miss     62.5 mW own cells, 324.8
+``router``     1.5%      1.57% (VSS), miss     62.7 mW own cells, 325.0
                                                mW with the partitions
 ``link_port``  1.5%      0.94% (VSS)           63.8 mW
 =============  ========  ====================  ========================
 
 The router's share covers its own grid from its pins to the partitions' pins
 and to its own cells. The partition's figures are its sign-off's (the
-rebuilt partition of r22, run r24) with the bench's workload activity. The
+rebuilt partition of r22, run r27) with the bench's workload activity. The
 router's come from the project's own check (``make check-power-ir``, run
-r25), since the sign-off command stops on the router's power table: each
+r27), since the sign-off command stops on the router's power table: each
 partition draws its own sign-off power, and every other net toggles 0.2
 times per core cycle, which is an assumption and not a measurement. The
 router's worst drop lies at the clock buffers of the crossbar and
@@ -290,22 +290,24 @@ Notes on the views:
 * The router's Liberty rests on the partition's Liberty as handed off, and
   the script checks that the two agree.
 
-``make handoff`` wrote both folders from the final databases of run r26
+``make handoff`` wrote both folders from the final databases of run r27
 (11 files each), and every SDC read back gave the same slack as the
 project's constraints (the router's func_full: setup -28.9 ps, hold
 +1.3 ps at SS). No Liberty reference is committed, so the script compared
-none. The router's database of r26 is not signed off, so these views are
-not for release.
+none. Release 1.0 hands over these views. The router's database is not
+signed off, and the misses below stand.
 
 Open items
 ----------
 
 The router is not signed off. The misses that stand open in the sign-off's
-pending list, from the routed router of run r26 after its timing ECO:
+pending list, from the routed router of run r27 (equal to r26) after its
+timing ECO:
 
 * Setup misses by 28.9 ps at SS on 7 endpoints (the allocator's answer
   registers), hold by 18.7 ps at FF on 59 endpoints (home-agent buffer
-  outputs into the crossbar) and by 38.4 ps in ``scan_shift`` on 145.
+  outputs into the crossbar) and by 38.4 ps in ``scan_shift`` on 145
+  (5.5 ps at SS on 6).
 * ``core_clk`` skew is 386.8 ps and insertion 792.9 ps at SS against 100 ps
   and 600 ps, the partitions' registers counted. ``cfg_clk`` insertion is
   694.1 ps against 700 ps.
