@@ -299,12 +299,24 @@ check-four-state: $(B)/link_port/synth.v $(B)/router/synth.v
 
 # The top's power and static IR drop at TT stand in for the sign-off
 # command's power and IR groups, which stop on the locked power table at the
-# top. Each partition draws the power of its own sign-off run.
-power_ir_env = $(call flow_env,router) $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json)
+# top. Each partition draws the power of its own sign-off run, and the top's
+# cells toggle as in the bench's workload run on the routed netlists of both
+# levels, traced over the bench's measure window.
+ACTIVITY_THREADS ?= 4
+bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON_router) 2>/dev/null)
+activity_file = $(B)/router/workload.vcd
+power_ir_env = $(call flow_env,router) $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json) \
+  ACTIVITY_FILE=$(activity_file)
 
-check-power-ir: $(B)/router/final.odb $(B)/router/final.spef $(call block_views,router)
+$(activity_file): $(B)/router/final.v $(B)/link_port/final.v scripts/workload_activity.sh scripts/activity_vcd.py \
+  tests/scan/asap7_cells.sh $(DESIGN_JSON_router) $(call design_files,router) $(bench_files) $(wildcard tb/models/*.v)
+	@$(call run_tool,$(B)/router/workload_activity.log,OUT_DIR=$(B)/router/activity ACTIVITY_THREADS=$(ACTIVITY_THREADS) \
+	  scripts/workload_activity.sh $(B)/router/final.v $(B)/link_port/final.v $@)
+	@grep -E "^(Window|Build|Simulation|FIGURE|VCD|Activity)" $(B)/router/workload_activity.log
+
+check-power-ir: $(B)/router/final.odb $(B)/router/final.spef $(call block_views,router) $(activity_file)
 	@$(call run_tool,$(B)/router/power_ir.log,$(power_ir_env) $(OPENROAD) scripts/power_ir.tcl)
-	@grep -E "^(Partition|Macro power|Power|Sources|IR drop|Check)" $(B)/router/power_ir.log
+	@grep -E "^(Partition|Activity|Macro power|Power|Sources|IR drop|Check)" $(B)/router/power_ir.log
 
 # The top's figures add each partition's own insertion behind its clock pin.
 check-clock-tree: $(B)/link_port/final.odb $(B)/router/final.odb

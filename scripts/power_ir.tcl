@@ -13,9 +13,14 @@ try {
   package require json
 
   # INPUTS
+  set activity_file [expr {[info exists ::env(ACTIVITY_FILE)] ? $::env(ACTIVITY_FILE) : ""}]
+  if {$activity_file eq ""} {
+    fail "ACTIVITY_FILE is not set"
+  }
+  set inputs [list $out/final.odb $out/final.spef $::env(SDC_FILE) $activity_file]
+
   # load_stage reads BLOCK_LIB_<block> at every corner but FF, and the flow
   # points it at the SS view, so the TT view is put in its place here.
-  set inputs [list $out/final.odb $out/final.spef $::env(SDC_FILE)]
   foreach block $blocks {
     set ::env(BLOCK_LIB_$block) $::env(BLOCK_LIB_TT_$block)
     lappend inputs $::env(BLOCK_LIB_TT_$block) $::env(BLOCK_REPORT_$block)
@@ -86,11 +91,94 @@ try {
   }
 
   # ACTIVITY
-  # The bench's workload run could not be traced through the top's own
-  # modules, so every net outside the clock network toggles 0.2 times per
-  # core cycle, about twice the mean of the home-agent ports' nets in the
-  # workload window. Clock nets run at their clock's rate with every gate open.
-  set_power_activity -global -activity 0.2 -duty 0.5 -clock [get_clocks core_clk]
+  # Each pin toggles as in the measure window of the bench's workload run on
+  # the netlists of both levels (scripts/workload_activity.sh). Clock pins
+  # are then set to the rate of their fastest clock with every gate open,
+  # because the trace of a gated clock shows only the cycles that the
+  # workload opened it for.
+  #
+  # The VCD reader warns that every clock's period differs from the SDC by a
+  # factor of 1000, although the rates that it sets are right (a core flop's
+  # clock pin reads 2.40e9 toggles a second). The warning is suppressed, and
+  # the clock pins do not take their rates from the file anyway.
+  suppress_message STA 1452
+  if {[catch {tee -variable vcd_log [list read_vcd -scope router_tb/dut $activity_file]} message]} {
+    fail "cannot read $activity_file: $message"
+  }
+  if {![regexp {Annotated [0-9]+ pin activities} $vcd_log]} {
+    fail "no annotation count from reading $activity_file"
+  }
+
+  # The share counts the signal pins of the top's own cells outside the
+  # clock network, since the partitions and macros draw fixed powers below.
+  # It is taken from the reader's list of annotated pins rather than from
+  # each pin's activity, because the timer keeps a file's activity only on
+  # pins that its propagation from the inputs and registers reaches (about
+  # 5% of the placed top's pins lay outside it). The share must reach 98%.
+  # The simulated netlist is the routed one, so a netlist of another stage
+  # or a trace of another scope falls well below.
+  set min_share_pct 98.0
+  tee -quiet -variable annotation_log {report_activity_annotation -report_annotated}
+  array set from_file {}
+  foreach line [split $annotation_log \n] {
+    if {[regexp {^\s+vcd\s+(\S+)$} $line -> name]} {
+      set from_file($name) 1
+    }
+  }
+  array set macro_inst {}
+  foreach inst [all_macros] {
+    set macro_inst([$inst getName]) 1
+  }
+  set own_pins 0
+  set annotated 0
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    set name [get_full_name $pin]
+    if {[info exists macro_inst([string range $name 0 [expr {[string last / $name] - 1}]])]} {
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      lappend clock_pins $pin
+      continue
+    }
+    incr own_pins
+    if {[info exists from_file($name)]} {
+      incr annotated
+    }
+  }
+  set share_pct [expr {$own_pins > 0 ? 100.0 * $annotated / $own_pins : 0.0}]
+  puts [format "Activity: %d of %d pins of the top's own cells from %s (%.2f%%), %d clock pins apart" \
+    $annotated $own_pins $activity_file $share_pct [llength $clock_pins]]
+  report_activity_annotation
+  if {$share_pct < $min_share_pct} {
+    fail [format "%s annotates %d of %d pins of the top's own cells (%.2f%%), under %.0f%%" \
+      $activity_file $annotated $own_pins $share_pct $min_share_pct]
+  }
+
+  # Pins of the clock network that no clock of the mode reaches lie behind
+  # the stopped rate's side of a mux, which the constraints hold still. They
+  # keep the file's activity.
+  array set clock_pins_of {}
+  set stopped 0
+  foreach pin $clock_pins {
+    set fastest ""
+    foreach clock [get_property $pin clocks] {
+      if {$fastest eq "" || [get_property $clock period] < [get_property $fastest period]} {
+        set fastest $clock
+      }
+    }
+    if {$fastest eq ""} {
+      incr stopped
+      continue
+    }
+    lappend clock_pins_of([get_property $fastest full_name]) $pin
+  }
+  set counts {}
+  foreach name [lsort [array names clock_pins_of]] {
+    set_power_activity -pins $clock_pins_of($name) -activity 2.0 -duty 0.5 -clock [get_clocks $name]
+    lappend counts "$name [llength $clock_pins_of($name)]"
+  }
+  puts "Activity: clock pins at their clock's rate: [join $counts {, }]; $stopped without a clock keep the file's"
 
   # CELL POWER
   report_power
