@@ -336,9 +336,10 @@ check-band-cut: $(B)/router/final.odb
 	$(PYTHON) scripts/band_cut.py $(B)/router/final.def
 
 # Each check fails once on a bad input of its own.
-check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb
+check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb $(activity_file)
 	tests/cases/band_cut.sh
-	$(call flow_env,router) tests/cases/power_ir_hot_partition.sh $(B)/signoff/link_port/report.json
+	$(call flow_env,router) ACTIVITY_FILE=$(activity_file) tests/cases/power_ir_hot_partition.sh $(B)/signoff/link_port/report.json
+	$(call flow_env,router) tests/cases/power_ir_wrong_activity.sh $(B)/signoff/link_port/report.json
 	$(call flow_env,router) $(OPENROAD) tests/cases/router_east_scan_side.tcl
 	$(call flow_env,router) STAGE=east_scan_side $(OPENROAD) scripts/check_floorplan.tcl > $(B)/router/east_scan_side.log 2>&1; \
 	  grep "^Error: pin_sides: scan_out\[40\] is on the left edge, not right" $(B)/router/east_scan_side.log
