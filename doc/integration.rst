@@ -235,7 +235,11 @@ r25), since the sign-off command stops on the router's power table: each
 partition draws its own sign-off power, and every other net toggles 0.2
 times per core cycle, which is an assumption and not a measurement. The
 router's worst drop lies at the clock buffers of the crossbar and
-allocator cluster at the band's centre.
+allocator cluster at the band's centre. The check now takes each pin's
+activity from the bench's workload run on the routed netlists of both
+levels over the bench's measure window, with the clock network at its
+clocks' rates, and the router's figures with that activity are still to be
+taken.
 
 The IR analysis takes 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
 fakeregfile_64x64 and 0.5 mW for each fakeram7_64x28. That is 8.5 mW in each

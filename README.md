@@ -93,8 +93,11 @@ Open (each in `signoff/pending`):
 * The top's power and IR groups (`tool:` rows): the locked power table names
   fakeregfile_64x64, which lies only inside the partitions, and the command
   stops on it at the top, again with signoff 1.6d. The project's own check
-  (`make check-power-ir`) stands in and reads 1.543% and 1.571% against
-  1.5%, with a global activity of 0.2 that is an assumption.
+  (`make check-power-ir`) stands in and read 1.543% and 1.571% against
+  1.5% on r26, with a global activity of 0.2 that was an assumption. It now
+  takes the activity of the bench's workload run on the routed netlists of
+  both levels, and its figures with that activity are still to be taken on
+  a routed top.
 * The link model leaves out traffic in both directions and four VCs, and
   neither Murphi model proves liveness as a temporal property (plan,
   "Protocol models").
@@ -127,6 +130,11 @@ Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `early-LEVEL` and `signoff-LEVEL`. `make checks` runs the project's own
 checks on the final databases and `make signoff` builds both levels to GDS
 and runs the sign-off command and the checks (hours, outside CI).
+`make check-power-ir` first traces the bench's `workload` run on the routed
+netlists of both levels over its measure window into
+`build/router/workload.vcd` (`scripts/workload_activity.sh`). With the
+synthesized top it took 83 minutes at 4 threads, about half of it in
+Verilator's build.
 `make handoff` writes each level's hand-off views into `build/handoff`, and
 `make rate-switch`, `rate-switch-ff` and `rate-switch-fault` run the
 rate-switch netlist simulation and its fault case (outside CI).
