@@ -299,12 +299,24 @@ check-four-state: $(B)/link_port/synth.v $(B)/router/synth.v
 
 # The top's power and static IR drop at TT stand in for the sign-off
 # command's power and IR groups, which stop on the locked power table at the
-# top. Each partition draws the power of its own sign-off run.
-power_ir_env = $(call flow_env,router) $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json)
+# top. Each partition draws the power of its own sign-off run, and the top's
+# cells toggle as in the bench's workload run on the routed netlists of both
+# levels, traced over the bench's measure window.
+ACTIVITY_THREADS ?= 4
+bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON_router) 2>/dev/null)
+activity_file = $(B)/router/workload.vcd
+power_ir_env = $(call flow_env,router) $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json) \
+  ACTIVITY_FILE=$(activity_file)
 
-check-power-ir: $(B)/router/final.odb $(B)/router/final.spef $(call block_views,router)
+$(activity_file): $(B)/router/final.v $(B)/link_port/final.v scripts/workload_activity.sh scripts/activity_vcd.py \
+  tests/scan/asap7_cells.sh $(DESIGN_JSON_router) $(call design_files,router) $(bench_files) $(wildcard tb/models/*.v)
+	@$(call run_tool,$(B)/router/workload_activity.log,OUT_DIR=$(B)/router/activity ACTIVITY_THREADS=$(ACTIVITY_THREADS) \
+	  scripts/workload_activity.sh $(B)/router/final.v $(B)/link_port/final.v $@)
+	@grep -E "^(Window|Build|Simulation|FIGURE|VCD|Activity)" $(B)/router/workload_activity.log
+
+check-power-ir: $(B)/router/final.odb $(B)/router/final.spef $(call block_views,router) $(activity_file)
 	@$(call run_tool,$(B)/router/power_ir.log,$(power_ir_env) $(OPENROAD) scripts/power_ir.tcl)
-	@grep -E "^(Partition|Macro power|Power|Sources|IR drop|Check)" $(B)/router/power_ir.log
+	@grep -E "^(Partition|Activity|Macro power|Power|Sources|IR drop|Check)" $(B)/router/power_ir.log
 
 # The top's figures add each partition's own insertion behind its clock pin.
 check-clock-tree: $(B)/link_port/final.odb $(B)/router/final.odb
@@ -324,9 +336,10 @@ check-band-cut: $(B)/router/final.odb
 	$(PYTHON) scripts/band_cut.py $(B)/router/final.def
 
 # Each check fails once on a bad input of its own.
-check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb
+check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb $(activity_file)
 	tests/cases/band_cut.sh
-	$(call flow_env,router) tests/cases/power_ir_hot_partition.sh $(B)/signoff/link_port/report.json
+	$(call flow_env,router) ACTIVITY_FILE=$(activity_file) tests/cases/power_ir_hot_partition.sh $(B)/signoff/link_port/report.json
+	$(call flow_env,router) tests/cases/power_ir_wrong_activity.sh $(B)/signoff/link_port/report.json
 	$(call flow_env,router) $(OPENROAD) tests/cases/router_east_scan_side.tcl
 	$(call flow_env,router) STAGE=east_scan_side $(OPENROAD) scripts/check_floorplan.tcl > $(B)/router/east_scan_side.log 2>&1; \
 	  grep "^Error: pin_sides: scan_out\[40\] is on the left edge, not right" $(B)/router/east_scan_side.log
@@ -341,7 +354,10 @@ check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.o
 # then the project's own checks. A level's verdict is kept in its log. The
 # partition's sign-off runs beside the top's build, and the checks beside the
 # top's sign-off, which reads nothing that they write; each step's start is
-# stamped in build/signoff_times.txt.
+# stamped in build/signoff_times.txt. The workload trace for the power check
+# runs alone ahead of them, because its Verilator build of the routed top
+# takes over 8 GB a compile job and was killed for memory beside the top's
+# sign-off.
 .PHONY: signoff
 signoff:
 	@echo "start partition $$(date -u +%FT%TZ)" > $(B)/signoff_times.txt
@@ -350,6 +366,8 @@ signoff:
 	{ signoff run $(SIGNOFF_link_port) > $(B)/signoff_link_port.log 2>&1; \
 	  echo "end partition sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
 	$(MAKE) gds-router; status=$$?; wait; exit $$status
+	@echo "start workload trace $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
+	-$(MAKE) $(activity_file) > $(B)/workload_activity_make.log 2>&1
 	@echo "start top sign-off and checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
 	{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; \
 	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
