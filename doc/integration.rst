@@ -319,8 +319,8 @@ timing ECO:
 * Static IR drop reads 1.571% on VSS against the router's share of 1.5%
   (the project's check, with an assumed activity).
 
-The rate-switch simulation passes on the netlists of r26 with the SDF of SS
-(1,445 s) and of FF (1,255 s).
+The rate-switch simulation passes on the netlists of r27 with the SDF of SS
+(1,417 s) and of FF (1,366 s), as it did on r26.
 
 Measured on r24 and within their budgets: the PHY receive hold at FF
 (+9.6 ps) and the PHY transmit setup at SS (+20.6 ps), counted from the

@@ -132,8 +132,25 @@ alone. The next attempt must shorten the partition's tree as well.
 Not run
 -------
 
-* The rate-switch simulation and the hand-off views were not part of
-  ``make signoff``; they were run on r27 afterwards (below, where done).
+* The rate-switch simulation and the hand-off views are not part of
+  ``make signoff``, and were run on r27 afterwards.
+* The tag ``v1.0`` adds to commit ``2150bc6`` only the README, the
+  integration notes, run records and the reasons of pending rows.
 * The top's IR check with the bench's workload activity: the netlist build
   of the workload trace on r27's netlists was killed for memory while the
   top's sign-off ran, and was not repeated.
+
+After the run
+-------------
+
+On r27's databases, in the same folder::
+
+   make rate-switch         Check rate_switch: PASS (20 switches per mux, 6071 flits, SDF ss, 1417 s)
+   make rate-switch-ff      Check rate_switch: PASS (20 switches per mux, 6184 flits, SDF ff, 1366 s)
+   make handoff             Handoff link_port: PASS (11 files in build/handoff/link_port, Liberty not compared)
+                            Handoff router: PASS (11 files in build/handoff/router, Liberty not compared)
+
+The two rate-switch runs went side by side at 4 threads each, and the
+hand-off took 603 s beside them. Every SDC of the hand-off read back with
+the slack of the project's constraints (the router's func_full: setup
+-28.895 ps, hold +1.286 ps).

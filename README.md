@@ -55,7 +55,7 @@ for figure. Rows marked otherwise name their run or commit.
 | flat timing across the hierarchy | 0 | | setup -43.7 ps, hold -41.0 ps (scan_shift FF) | r27 |
 | scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27 |
 | four-state run | no unknown control output | pass | pass | r27 |
-| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,445 s) and FF (6,184 flits, 1,255 s); the fault case fails as it must | r26 |
+| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,417 s) and FF (6,184 flits, 1,366 s); the fault case fails as it must (r26) | r27 |
 | port rate, permutation traffic | line rate | 100% | 100% | bench `workload`, r27 |
 | header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
 | coverage, lines and branches | 90% | 100% and 100% | 100% and 99.82% | r27 |
@@ -63,8 +63,8 @@ for figure. Rows marked otherwise name their run or commit.
 | cells | estimate 20,000 and 18,000 | 26,050 | 48,246 of its own | r27 |
 | `make signoff`, empty build folder to the last check | timed | 5 h 46 min in two invocations, the first killed for memory in the top's route (about 5 h 33 min without it) | r27 |
 
-The rate switch ran on r26's netlists with SDF at SS and FF. The cfg_clk
-figure is r26's, whose tree r27 repeated.
+The rate switch ran on r27's netlists with SDF at SS and FF, after `make
+signoff`. The cfg_clk figure is r26's, whose tree r27 repeated.
 
 ## What is closed and what is open
 
