@@ -59,9 +59,9 @@ r22,link_port,signoff,7615a16,2.1,,2.2,,0,,make with the timing ECO stage at 8 t
 r23,router,cts,3bffed2,-204.4,-2367.3,-146.6,,,,trial on r20's placement: 3 far clock gates on the early branch; 585 gated-balance buffers; 7676 hold buffers; setup skew 504.4 ps (r20: 595.7)
 r20,router,route_eco,6286c9f,,,,,4,,routing ECO freed the 2 marker nets and left 4 markers in 3032 s; sign-off counts 2 M4 spacings
 r20,router,signoff,6286c9f,-261.1,,-247.0,,2,,SIGNOFF FAIL: 22 groups passed (DRC and LVS clean); slack clocks electrical routing failed; power and IR stopped on the locked power table (tool: rows); figures recorded by a later --only run
-r20,router,checks,6286c9f,-228.0,-40463.3,-281.8,,,,flat timing FAIL (setup func_full SS, hold scan_shift FF); clock tree FAIL (core_clk skew 669.1 ps insertion 1063.6 ps SS); scan flush four-state band cut PASS; scan chain check PASS after its walk bound was raised (4f1552c)
+r20,router,checks,6286c9f,-228.0,-40463.3,-281.8,,,,"flat timing FAIL (setup func_full SS, hold scan_shift FF); clock tree FAIL (core_clk skew 669.1 ps insertion 1063.6 ps SS); scan flush four-state band cut PASS; scan chain check PASS after its walk bound was raised (4f1552c)"
 r20,router,rate_switch,6286c9f,,,,,,,RATE_SWITCH FAIL on both routed netlists with SS delays: 12 of 227 flits arrived; outputs to the home agents change at the agents' edges; 1897 s of simulation
-r20,both,make_signoff,b4903bc,,,,,,,6 h 18 min 39 s from an empty build folder to both sign-off runs and the checks, with other runs beside it
+r20,both,make_signoff,b4903bc,,,,,,,"6 h 18 min 39 s from an empty build folder to both sign-off runs and the checks, with other runs beside it"
 r24,link_port,rebuild,cbcc5e1,1.5,,8.7,,0,,make from the floorplan at 8 threads: final.odb final.def final.v and the four views identical to r22; timing ECO check setup 1.5 ps hold 8.7 ps; SIGNOFF PASS 29 groups
 r24,router,place,0bb0cf7,12.7,0.0,13.5,,,,func_full SS ideal clocks after setup repair at placement; func_half +233.8 ps; 1706 port buffers
 r24,router,cts,0bb0cf7,-24.3,-634.7,-173.6,,,,7182 hold buffers; the hold figure is the two-corner session's on cfg registers (FF alone meets them)
