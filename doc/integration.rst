@@ -320,7 +320,8 @@ timing ECO:
   (the project's check, with an assumed activity).
 
 The rate-switch simulation passes on the netlists of r27 with the SDF of SS
-(1,417 s) and of FF (1,366 s), as it did on r26.
+(1,417 s) and of FF (1,366 s), as it did on r26, and fails when a tx mux's
+handshake is bypassed (703 s).
 
 Measured on r24 and within their budgets: the PHY receive hold at FF
 (+9.6 ps) and the PHY transmit setup at SS (+20.6 ps), counted from the

@@ -147,6 +147,7 @@ On r27's databases, in the same folder::
 
    make rate-switch         Check rate_switch: PASS (20 switches per mux, 6071 flits, SDF ss, 1417 s)
    make rate-switch-ff      Check rate_switch: PASS (20 switches per mux, 6184 flits, SDF ff, 1366 s)
+   make rate-switch-fault   Case rate_switch_mux_bypass: PASS (the testbench failed on mux link 3 tx: low pulse of 0.005 ns, ...; 703 s)
    make handoff             Handoff link_port: PASS (11 files in build/handoff/link_port, Liberty not compared)
                             Handoff router: PASS (11 files in build/handoff/router, Liberty not compared)
 

@@ -55,7 +55,7 @@ for figure. Rows marked otherwise name their run or commit.
 | flat timing across the hierarchy | 0 | | setup -43.7 ps, hold -41.0 ps (scan_shift FF) | r27 |
 | scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27 |
 | four-state run | no unknown control output | pass | pass | r27 |
-| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,417 s) and FF (6,184 flits, 1,366 s); the fault case fails as it must (r26) | r27 |
+| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,417 s) and FF (6,184 flits, 1,366 s); the fault case fails as it must (703 s) | r27 |
 | port rate, permutation traffic | line rate | 100% | 100% | bench `workload`, r27 |
 | header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
 | coverage, lines and branches | 90% | 100% and 100% | 100% and 99.82% | r27 |
@@ -131,8 +131,8 @@ It runs the unit benches, the band cut check's two cases,
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean checkout of commit 2150bc6 with an empty HOME and 8 threads it
-took 10 minutes 35 seconds (14 steps passed).
+On a clean checkout of commit 17189a8 with an empty HOME and 8 threads it
+took 11 minutes 47 seconds (14 steps passed).
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
