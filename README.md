@@ -7,7 +7,7 @@ built in ASAP7 at a 1.2 GHz core clock as one top, `router`, holding four
 hardened `link_port` partitions (34 SRAM macros in all), signed off in the
 modes `func_full`, `func_half` and `scan_shift`.
 
-![router after routing and the timing ECO (run r26)](runs/pictures/router_r26_small.png)
+![router after routing and the timing ECO (run r26, repeated by r27)](runs/pictures/router_r26_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (sizes, pipeline,
 clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
