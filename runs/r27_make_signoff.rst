@@ -155,3 +155,32 @@ The two rate-switch runs went side by side at 4 threads each, and the
 hand-off took 603 s beside them. Every SDC of the hand-off read back with
 the slack of the project's constraints (the router's func_full: setup
 -28.895 ps, hold +1.286 ps).
+
+Workload activity for the power check
+-------------------------------------
+
+The top's power and IR check now takes each pin's activity from a trace of
+the bench's ``workload`` run on the netlists of both levels
+(``scripts/workload_activity.sh``, commit ``9e63d3c``), in place of a
+global 0.2. It was tried on stand-ins only, the synthesized top with the
+routed partition, at 4 threads: the netlist build took 2,473 s and the
+simulation 2,440 s, the bench passed at a port rate of 100%, and the trace
+held 225 M changes over the measure window (1.24 GB). On the routed
+partition's database the trace annotated 104,389 of 104,389 cell pins. On
+the placed top it annotated 69.9% of the top's own pins, since the cells
+added after synthesis are not in that netlist, and the check read:
+
+==================  ==============  ===========  ===========
+activity            top's cells     VDD          VSS
+==================  ==============  ===========  ===========
+global 0.2          46.34 mW        1.729%       1.671%
+workload trace      34.24 mW        1.714%       1.643%
+==================  ==============  ===========  ===========
+
+The worst drop stays at a clock buffer, and the partitions and the clock
+network carry most of the power, so the routed top will likely still miss
+1.5%. The trace of r27's routed netlists was killed for memory beside the
+top's sign-off (the Verilator build, over 8 GB a compile job), so the check
+has not yet run with it on a routed top. About 5% of the placed top's pins,
+mostly inputs fed from partition outputs, lose the file's activity in the
+timer's propagation and count as idle, so the figure reads slightly low.

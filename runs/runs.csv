@@ -84,3 +84,4 @@ r27,router,route,2150bc6,,,,,0,,first invocation killed for memory 13 min into t
 r27,router,signoff,2150bc6,-28.9,-153,-38.4,,0,,SIGNOFF OPEN 25 passed; open power ir (tool:) slack electrical on their pending rows; record passes; every figure equal to r26
 r27,router,checks,2150bc6,-43.7,,-41.0,,,,flat timing FAIL; clock tree FAIL (skew 386.8 insertion 792.9 SS); own IR FAIL VDD 1.543% VSS 1.571%; scan flush four-state band cut floorplan PASS; make signoff 5 h 46 min in two invocations
 r27,router,rate_switch,2150bc6,,,,,,,RATE_SWITCH PASS with SS delays (6071 flits and 20 switches per mux in 1417 s) and with FF delays (6184 flits in 1366 s); hand-off of both levels PASS (11 files each); fault case PASS (703 s)
+r27,router,power_ir_trial,9e63d3c,,,,,,,workload trace on stand-ins (synthesized top with routed partition): build 2473 s and simulation 2440 s at 4 threads; 69.9% of the placed top's pins annotated; IR VDD 1.714% VSS 1.643% against 1.729% and 1.671% with activity 0.2; trace of r27's routed netlists killed for memory
