@@ -8,6 +8,39 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
+
+# ROW ENDS BESIDE MACROS
+# Rows stop at the halo of each home-agent macro, and the nearest regular M5
+# strap of the row may stand up to 5.4 um from its end. On r27 such a rail
+# stub, fed from one side only, held the whole IR miss: the drop rose from
+# 3.6 mV at the strap to 10.8 mV at the row's end in the centre gap, where
+# clock buffers sit (scripts/power_ir.tcl, activity 0.2). Every row end
+# inside the core gets an M5 strap pair of its own, ground first as in the
+# regular straps, which pdngen cuts again at the macros' halos.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_inset 0.15
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x0 [microns [$core_box xMin]]
+set core_x1 [microns [$core_box xMax]]
+array set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set left [microns [$box xMin]]
+  set right [microns [$box xMax]]
+  if {$left > $core_x0 + 0.5} {
+    set row_ends([format %.3f [expr {$left + $strap_inset}]]) left
+  }
+  if {$right < $core_x1 - 0.5} {
+    set row_ends([format %.3f [expr {$right - $strap_inset - 2 * $strap_width - $strap_spacing}]]) right
+  }
+}
+set end_straps [lsort -real [array names row_ends]]
+foreach x $end_straps {
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch 5.4 \
+    -offset [expr {$x - $core_x0}] -number_of_straps 1 -starts_with GROUND
+}
+puts "PDN: [llength $end_straps] M5 strap pairs at row ends beside macros"
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default M6 to M7 vias stand 34 nm apart against the 45 nm that the
