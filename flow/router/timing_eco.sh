@@ -25,5 +25,8 @@ run() {
 # Clock leaf repeaters and physical repair by corner, then one route of the
 # touched nets
 run "$out/route_eco.odb" extract select clock_slew repair_ss hold_ff_func hold_ff_shift root_mux route_top
-# Flavour swaps on the new wires, then the setup that they leave
-run "$out/timing_eco_route.odb" extract setup protect hold_shift_top hold_func_top check_full check_half
+# Flavour swaps on the new wires
+run "$out/timing_eco_route.odb" extract setup protect hold_shift_top hold_func_top
+# The closing round on the routed wires, then what it leaves
+run "$out/timing_eco_round1.odb" close_ss close_ff_func close_ff_shift close_ss_shift close_route
+run "$out/timing_eco.odb" extract check_ss_full check_ss_half check_ff_full check_ff_shift check_ss_shift

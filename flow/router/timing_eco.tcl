@@ -18,6 +18,10 @@
 #   route_top    every signal net routed again from new guides
 #   protect, hold_shift_top, hold_func_top  the shared hold swaps, which
 #                keep off the cells of paths with little setup slack at SS
+#   close_*      the closing round: what the first round's full route left,
+#                repaired again one corner a session, and every signal net
+#                but the clock's routed again
+#   check_*      the final figures, one corner and mode a session
 source flow/timing_eco.tcl
 
 # Setup slack at SS under which a net takes no hold buffer in the FF
@@ -199,6 +203,77 @@ proc hold_guarded {} {
   }
 }
 
+# DETAILED ROUTE
+# The detailed route of a repaired database can stop on a pin without access
+# (DRT-1231), on nets that were not touched. Those nets lose their wires too
+# and the route runs again, three attempts at most. The markers go to
+# NAME_drc.rpt, and antennas and supplies are checked after it.
+# New guides for every net, with the layer adjustments of the global route
+# stage, the fill, then the detailed route with its retries
+proc route_again {name} {
+  global out
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4-$::env(MAX_LAYER) 0.2
+  global_route -congestion_report_file $out/${name}_congestion.rpt
+  filler_placement [fill_cell_masters]
+  global_connect
+  check_placement -verbose
+  route_with_retry $name
+}
+
+proc route_with_retry {name} {
+  global out
+  set block [ord::get_db_block]
+  # tee runs its command without the caller's variables, so it takes a list.
+  set route_command [list detailed_route -output_drc $out/${name}_drc.rpt -or_seed 1 -droute_end_iter 8 -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -file $out/${name}_route_attempt.log $route_command} message]
+    if {!$failed} {
+      break
+    }
+    set handle [open $out/${name}_route_attempt.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "$name route attempt $attempt: $message"
+    }
+    set destroyed 0
+    foreach {line pin_name} $pins {
+      # The instance's own name holds slashes, so the pin's name is split
+      # at the last one. The database keeps the escapes of some names and
+      # not of others.
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL"} {
+        error "$name route: no pin $pin_name in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "Timing ECO route: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $destroyed of their nets lose their wires"
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+  set report [open $out/${name}_drc.rpt]
+  puts "Timing ECO route: [regexp -all {violation type:} [read $report]] markers after the route"
+  close $report
+  check_antennas -report_file $out/${name}_antennas.rpt
+  if {[file size $out/${name}_antennas.rpt] > 0} {
+    error "antenna violations remain, see $out/${name}_antennas.rpt"
+  }
+  check_supplies -cells
+}
+
 switch $step {
   clock_slew {
     load_stage $eco_in tt
@@ -365,7 +440,7 @@ switch $step {
     fix_slew hold_func
     report_state "after, FF func_full"
     write_swaps hold_func
-    stage_done timing_eco
+    stage_done timing_eco_round1
   }
   route_top {
     # ROUTE
@@ -388,59 +463,99 @@ switch $step {
       }
     }
     puts "Timing ECO route: $destroyed nets to route again"
-    set_global_routing_layer_adjustment M2 0.55
-    set_global_routing_layer_adjustment M3 0.45
-    set_global_routing_layer_adjustment M4-$::env(MAX_LAYER) 0.2
-    global_route -congestion_report_file $out/timing_eco_congestion.rpt
-    filler_placement [fill_cell_masters]
-    global_connect
-    check_placement -verbose
-    # tee runs its command without the caller's variables, so it takes a list.
-    set route_command [list detailed_route -output_drc $out/timing_eco_drc.rpt -or_seed 1 -droute_end_iter 8 -verbose 1]
-    for {set attempt 1} {1} {incr attempt} {
-      set failed [catch {tee -file $out/timing_eco_route_attempt.log $route_command} message]
-      if {!$failed} {
-        break
-      }
-      set handle [open $out/timing_eco_route_attempt.log]
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-      close $handle
-      if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-        error "timing ECO route attempt $attempt: $message"
-      }
-      foreach {line name} $pins {
-        # The instance's own name holds slashes, so the pin's name is split
-        # at the last one. The database keeps the escapes of some names and
-        # not of others.
-        set slash [string last / $name]
-        set inst_name [string range $name 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ ""} $inst_name]]
-        }
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL"} {
-          error "timing ECO route: no pin $name in the database"
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
-      }
-      puts "Timing ECO route: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, their nets lose their wires"
-    }
-    if {![design_is_routed]} {
-      error "unrouted nets remain"
-    }
-    set report [open $out/timing_eco_drc.rpt]
-    puts "Timing ECO route: [regexp -all {violation type:} [read $report]] markers after the route"
-    close $report
-    check_antennas -report_file $out/timing_eco_antennas.rpt
-    if {[file size $out/timing_eco_antennas.rpt] > 0} {
-      error "antenna violations remain, see $out/timing_eco_antennas.rpt"
-    }
-    check_supplies -cells
+    route_again timing_eco
     stage_done timing_eco_route
+  }
+
+  close_ss {
+    # CLOSING ROUND
+    # The full route of the first round moves every wire, the clock's too,
+    # so the misses that it leaves are new ones: on r27, slew on one
+    # home-agent net of 82 loads whose route grew, setup -28.9 ps from
+    # u_port3's sw_link_up into the allocator, and hold at FF on paths with
+    # over 600 ps of setup slack at SS, such as u_ha0's out_flit_q into the
+    # crossbar's centre (-18.7 ps). The closing round repairs them on the
+    # routed wires, one corner a session, and routes every signal net again
+    # but the clock's, whose wires stand as timed.
+    #   close_ss        SS, func_full: slew, then setup; the guard list
+    #   close_ff_func, close_ff_shift  FF: hold, with the guarded nets held
+    #   close_ss_shift  SS, scan_shift: the hold misses on scan inputs that
+    #                   the slower tree shows at SS, with the same guard
+    #   close_route     every signal net routed again but the clock's
+    load_stage $eco_in ss
+    edit_session func_full ss
+    write_snapshot
+    remove_fillers
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20 -max_wire_length 150
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    legalise_new_cells
+    report_state "closing, after repair, SS func_full"
+    write_guard
+    stage_done timing_eco_close_ss
+  }
+  close_ff_func {
+    load_stage $out/timing_eco_close_ss.odb ff
+    edit_session func_full ff
+    hold_guarded
+    legalise_new_cells
+    report_state "closing, after repair, FF func_full"
+    stage_done timing_eco_close_func
+  }
+  close_ff_shift {
+    load_stage $out/timing_eco_close_func.odb ff
+    edit_session scan_shift ff
+    hold_guarded
+    legalise_new_cells
+    report_state "closing, after repair, FF scan_shift"
+    stage_done timing_eco_close_shift
+  }
+  close_ss_shift {
+    load_stage $out/timing_eco_close_shift.odb ss
+    edit_session scan_shift ss
+    hold_guarded
+    legalise_new_cells
+    report_state "closing, after repair, SS scan_shift"
+    stage_done timing_eco_close_hold
+  }
+  close_route {
+    # The clock nets keep their wires unless their pins changed; every other
+    # signal net loses its wires and is routed again from new guides, with
+    # the layer adjustments of the global route stage. On r27's first-round
+    # result, keeping every unchanged wire and routing the 2,147 changed
+    # nets among them stopped on a pin without access after 30 minutes with
+    # 6,600 markers and climbing, as in r26. With the clock's wires kept,
+    # the tree's arrivals stand as the closing sessions timed them.
+    load_stage $out/timing_eco_close_hold.odb
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+    set block [ord::get_db_block]
+    set before [read_snapshot]
+    set destroyed 0
+    set kept 0
+    dict for {name pins} [net_snapshot] {
+      set net [$block findNet $name]
+      set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq $pins}]
+      if {[$net getSigType] eq "CLOCK" && $unchanged} {
+        incr kept
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "Timing ECO route: $kept clock nets keep their wires, $destroyed nets lose theirs"
+    if {$kept == 0} {
+      error "timing ECO: no clock net kept its wires"
+    }
+    route_again timing_eco_close
+    stage_done timing_eco
+  }
+  check_ss_full - check_ss_half - check_ff_full - check_ff_shift - check_ss_shift {
+    # What the closing round left, one corner and mode a session, on the
+    # parasitics extracted from its route
+    lassign [split [string range $step 6 end] _] corner short
+    set mode [dict get {full func_full half func_half shift scan_shift} $short]
+    timing_session $out/timing_eco.odb $corner $mode
+    report_state "check, [string toupper $corner] $mode"
   }
 }
