@@ -20,7 +20,8 @@
 #                keep off the cells of paths with little setup slack at SS
 #   close_*      the closing round: what the first round's full route left,
 #                repaired again one corner a session, and every signal net
-#                but the clock's routed again
+#                but the clock's routed again; the flavour swaps then run
+#                once more on its wires
 #   check_*      the final figures, one corner and mode a session
 source flow/timing_eco.tcl
 
@@ -440,7 +441,9 @@ switch $step {
     fix_slew hold_func
     report_state "after, FF func_full"
     write_swaps hold_func
-    stage_done timing_eco_round1
+    # The swaps after the first route end the first round; those after the
+    # closing route end the stage.
+    stage_done [expr {[info exists ::env(ECO_LAST)] ? "timing_eco" : "timing_eco_round1"}]
   }
   route_top {
     # ROUTE
@@ -548,7 +551,7 @@ switch $step {
       error "timing ECO: no clock net kept its wires"
     }
     route_again timing_eco_close
-    stage_done timing_eco
+    stage_done timing_eco_close
   }
   check_ss_full - check_ss_half - check_ff_full - check_ff_shift - check_ss_shift {
     # What the closing round left, one corner and mode a session, on the
