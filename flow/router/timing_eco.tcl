@@ -204,6 +204,108 @@ proc hold_guarded {} {
   }
 }
 
+# HOLD AT ENDPOINTS
+# The guard holds a whole net, so a hold miss on one load of a net whose
+# other loads have little setup slack keeps its miss: on r28 the scan inputs
+# of allocator registers fed from home-agent registers (-7.3 ps at FF in
+# func_full) and the ha*_in_flit inputs in scan_shift (-18 to -23 ps, 235
+# endpoints) stayed after both guarded passes. Each endpoint still under
+# the margin gets a chain of the slowest buffer right ahead of its own pin,
+# where only its own paths pay for it, if its setup slack at SS
+# (close_ss's list, less what earlier sessions spent on it) covers the
+# chain's delay at SS and leaves 10 ps. A BUFx2 of the slowest flavour
+# took 11.3 to 11.9 ps at FF and 28.2 to 29.1 ps at SS on r27's hold
+# buffers; a chain is counted at 11 and 29 ps a buffer, and mends its miss
+# with 3 ps to spare, the margin of the hold swaps.
+set endpoint_buffer_ps [dict create ff 11.0 ss 29.0]
+set endpoint_buffer_ss_ps [dict get $endpoint_buffer_ps ss]
+set endpoint_chain_max 6
+set endpoint_margin_ps 3.0
+set endpoint_setup_left_ps 10.0
+
+proc write_endpoint_slack {} {
+  global out
+  set handle [open $out/timing_eco_endpoint_slack.txt w]
+  puts $handle "# endpoint pin and setup slack in ps at SS, func_full"
+  set count 0
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      puts $handle [list [get_full_name $pin] [format %.1f $slack]]
+      incr count
+    }
+  }
+  close $handle
+  set handle [open $out/timing_eco_endpoint_spent.txt w]
+  puts $handle "# endpoint pin and setup slack at SS spent on its hold chain, in ps"
+  close $handle
+  puts "Timing ECO endpoints: setup slack at SS of $count register data pins"
+}
+
+proc hold_endpoints {corner} {
+  global out endpoint_buffer_ps endpoint_buffer_ss_ps endpoint_chain_max endpoint_margin_ps endpoint_setup_left_ps
+  array set room {}
+  foreach row [read_names timing_eco_endpoint_slack] {
+    lassign $row name slack
+    set room($name) $slack
+  }
+  foreach row [read_names timing_eco_endpoint_spent] {
+    lassign $row name spent
+    if {[info exists room($name)]} {
+      set room($name) [expr {$room($name) - $spent}]
+    }
+  }
+  set per_buffer [dict get $endpoint_buffer_ps $corner]
+  set margin $endpoint_margin_ps
+  set master BUFx2_ASAP7_75t_R
+  set spent {}
+  set chains 0
+  set buffers 0
+  set left {}
+  # The paths go stale once the netlist changes, so their endpoints are
+  # read first.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= 0} {
+      continue
+    }
+    set need [expr {$margin - $slack}]
+    set count [expr {int(ceil($need / $per_buffer))}]
+    set cost [expr {$count * $endpoint_buffer_ss_ps}]
+    if {![info exists room($name)] || $count > $endpoint_chain_max || $room($name) - $cost < $endpoint_setup_left_ps} {
+      lappend left [format "%s %.1f ps (setup room %s ps)" $name $slack \
+        [expr {[info exists room($name)] ? [format %.1f $room($name)] : "none"}]]
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set location [pin_xy $pin]
+    set loads [list $pin]
+    for {set i 0} {$i < $count} {incr i} {
+      incr buffers
+      set buffer [insert_load_buffer $net $loads hold_endpoint_$::env(ECO_STEP)_$buffers $master $location]
+      set loads [list [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    set room($name) [expr {$room($name) - $cost}]
+    lappend spent [list $name $cost]
+    incr chains
+  }
+  set handle [open $out/timing_eco_endpoint_spent.txt a]
+  foreach row $spent {
+    puts $handle $row
+  }
+  close $handle
+  puts [format "Timing ECO endpoints: %d chains of %d buffers at %s, %d endpoints left without room" \
+    $chains $buffers [string toupper $corner] [llength $left]]
+  foreach line [lrange $left 0 19] {
+    puts "Timing ECO endpoints: left $line"
+  }
+}
+
 # DETAILED ROUTE
 # The detailed route of a repaired database can stop on a pin without access
 # (DRT-1231), on nets that were not touched. Those nets lose their wires too
@@ -496,12 +598,14 @@ switch $step {
     legalise_new_cells
     report_state "closing, after repair, SS func_full"
     write_guard
+    write_endpoint_slack
     stage_done timing_eco_close_ss
   }
   close_ff_func {
     load_stage $out/timing_eco_close_ss.odb ff
     edit_session func_full ff
     hold_guarded
+    hold_endpoints ff
     legalise_new_cells
     report_state "closing, after repair, FF func_full"
     stage_done timing_eco_close_func
@@ -510,6 +614,7 @@ switch $step {
     load_stage $out/timing_eco_close_func.odb ff
     edit_session scan_shift ff
     hold_guarded
+    hold_endpoints ff
     legalise_new_cells
     report_state "closing, after repair, FF scan_shift"
     stage_done timing_eco_close_shift
@@ -518,6 +623,7 @@ switch $step {
     load_stage $out/timing_eco_close_shift.odb ss
     edit_session scan_shift ss
     hold_guarded
+    hold_endpoints ss
     legalise_new_cells
     report_state "closing, after repair, SS scan_shift"
     stage_done timing_eco_close_hold
