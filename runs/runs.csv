@@ -85,3 +85,11 @@ r27,router,signoff,2150bc6,-28.9,-153,-38.4,,0,,SIGNOFF OPEN 25 passed; open pow
 r27,router,checks,2150bc6,-43.7,,-41.0,,,,flat timing FAIL; clock tree FAIL (skew 386.8 insertion 792.9 SS); own IR FAIL VDD 1.543% VSS 1.571%; scan flush four-state band cut floorplan PASS; make signoff 5 h 46 min in two invocations
 r27,router,rate_switch,2150bc6,,,,,,,RATE_SWITCH PASS with SS delays (6071 flits and 20 switches per mux in 1417 s) and with FF delays (6184 flits in 1366 s); hand-off of both levels PASS (11 files each); fault case PASS (703 s)
 r27,router,power_ir_trial,9e63d3c,,,,,,,workload trace on stand-ins (synthesized top with routed partition): build 2473 s and simulation 2440 s at 4 threads; 69.9% of the placed top's pins annotated; IR VDD 1.714% VSS 1.643% against 1.729% and 1.671% with activity 0.2; trace of r27's routed netlists killed for memory
+r28,router,ir_trial,5093274,,,,,,,r27's routed top re-gridded with the row-end strap pairs (runs/trials/regrid_ir.sh): IR VDD 1.226% VSS 1.311% against 1.543% and 1.571% with activity 0.2
+r28,router,closing_trial,cb886c9,11.4,,-25.3,,,,closing sessions on r27's timing ECO result: SS setup -28.9 to +11.4 ps; FF func hold -25.3 ps left (home-agent inputs); SS shift hold +5.0 ps; kept-wire route stopped (DRT-1231 and 6600 markers)
+r28,router,grt,fdaee7b,-79.2,-786,,0,,,setup-only global route on the row-end grid: 1427 s against 3016 s in r27
+r28,router,route,fdaee7b,,,,,0,,detailed route 4003 s
+r28,router,timing_eco,fdaee7b,-33.8,,-50.4,,0,,first round then closing round with the clock's wires kept; setup +6.1 ps before the closing route and -33.8 ps after; 9520 s
+r28,router,signoff,fdaee7b,-33.8,-162,-46.1,,0,9671.6,SIGNOFF FAIL 24 passed; failed clocks (port skew 43.7 ps at u_ha0/out_ready_q FF); open power ir (tool:) slack electrical (30 pins at SS)
+r28,router,checks,fdaee7b,-41.8,,-60.0,,,,flat timing FAIL; clock tree FAIL (skew 413.7 insertion 819.0 SS); IR with activity 0.2 VDD 1.223% VSS 1.313% (trial copy); workload trace not run; scan flush four-state band cut floorplan PASS
+r28,link_port,signoff,fdaee7b,2.1,,2.2,,0,4536.1,SIGNOFF PASS 28 groups (partition unchanged since r27)

@@ -7,7 +7,7 @@ built in ASAP7 at a 1.2 GHz core clock as one top, `router`, holding four
 hardened `link_port` partitions (34 SRAM macros in all), signed off in the
 modes `func_full`, `func_half` and `scan_shift`.
 
-![router after routing and the timing ECO (run r26, repeated by r27)](runs/pictures/router_r26_small.png)
+![router after routing and the timing ECO with its closing round (run r28)](runs/pictures/router_r28_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (sizes, pipeline,
 clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
@@ -28,33 +28,46 @@ The top's power and IR groups of the sign-off command stop on the locked
 power table (rows starting with `tool:`), and the project's own power and
 IR check stands in for them.
 
+Since release 1.0, run r28 (commit fdaee7b, the top built again from its
+grid) mends the IR drop at its cause, 1.223% and 1.313% with the global
+activity of release 1.0, and halves the slew and functional hold misses,
+but its top gives SIGNOFF FAIL: one home-agent register misses the port
+skew limit at FF by 2 ps, now a row of `signoff/pending`, and setup reads
+-33.8 ps. The workload-activity power check has not yet run on a routed
+top.
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
 uncertainty, hold also at FF, with the routed databases and their SPEF. The
-figures come from r27, `make signoff NUM_THREADS=8` in a clean checkout of
-commit 2150bc6, which repeated r22 (the partition) and r26 (the top) figure
-for figure. Rows marked otherwise name their run or commit.
+partition's figures come from r27, `make signoff NUM_THREADS=8` in a clean
+checkout of commit 2150bc6, which repeated r22 figure for figure, and r28
+repeated them. The top's come from r28: commit fdaee7b, built from its grid
+stage on in a copy of r27's build folder (the content stamps kept the rest),
+with the row-end straps, the setup-only global route and the timing ECO's
+closing round; r27's figures stand beside them where they differ. Commit
+163e832 adds hold chains at endpoints to the closing round and has not run
+in a full build (runs/r28_grid_and_closing_round.rst).
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 28 groups | OPEN, 25 groups pass, 4 open | r27 |
-| setup, every mode, SS | 0 | +2.1 ps | -28.9 ps (7 endpoints, `u_port3` to the allocator) | r27 |
-| hold, every mode, SS and FF | 0 | +2.2 ps | -18.7 ps FF func, -38.4 ps FF scan_shift, -5.5 ps SS scan_shift | r27 |
-| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above | r27 |
-| slew, capacitance, fanout | limits of the kit | met | 63 pins over 0.32 ns at SS (worst 0.399 ns) | r27 |
-| core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 386.8 / 792.9 ps, partitions' registers counted | r27 |
+| sign-off command | SIGNOFF PASS | PASS, 28 groups | FAIL, 24 groups pass, port skew fails by 2 ps, 4 open (r27: OPEN, 25 pass) | r28 |
+| setup, every mode, SS | 0 | +2.1 ps | -33.8 ps (11 endpoints, `u_port3` to the allocator; r27: -28.9 ps) | r28 |
+| hold, every mode, SS and FF | 0 | +2.2 ps | -13.8 ps FF func, -46.1 ps FF scan_shift, SS met (r27: -18.7, -38.4, -5.5 ps) | r28 |
+| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF | r28 |
+| slew, capacitance, fanout | limits of the kit | met | 30 pins over 0.32 ns at SS (worst 0.345 ns; r27: 63, 0.399 ns) | r28 |
+| core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 413.7 / 819.0 ps, partitions' registers counted (r27: 386.8 / 792.9 ps) | r28 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 1.543%, VSS 1.571% (own check, activity 0.2) | r27 |
-| SLVT share | at most 32% | 17.6% | 16.0% | r27 |
-| partition utilization, routed | 53%, within one point | 52.3% | (none) | r27 |
-| plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27 |
-| DRC, LVS | clean | clean | clean | r27 |
-| detailed-route markers | none | 0 | 0 | r27 |
-| flat timing across the hierarchy | 0 | | setup -43.7 ps, hold -41.0 ps (scan_shift FF) | r27 |
-| scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27 |
-| four-state run | no unknown control output | pass | pass | r27 |
+| static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 1.223%, VSS 1.313% with activity 0.2 (the trial's copy of the own check; r27: 1.543%, 1.571%); not yet with the workload trace | r28 |
+| SLVT share | at most 32% | 17.6% | 16.1% | r28 |
+| partition utilization, routed | 53%, within one point | 52.3% | (none) | r27, r28 |
+| plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
+| DRC, LVS | clean | clean | clean | r27, r28 |
+| detailed-route markers | none | 0 | 0 | r27, r28 |
+| flat timing across the hierarchy | 0 | | setup -41.8 ps, hold -60.0 ps (scan_shift FF; r27: -43.7, -41.0 ps) | r28 |
+| scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27, r28 |
+| four-state run | no unknown control output | pass | pass | r27, r28 |
 | rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,417 s) and FF (6,184 flits, 1,366 s); the fault case fails as it must (703 s) | r27 |
 | port rate, permutation traffic | line rate | 100% | 100% | bench `workload`, r27 |
 | header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
@@ -64,7 +77,8 @@ for figure. Rows marked otherwise name their run or commit.
 | `make signoff`, empty build folder to the last check | timed | 5 h 46 min in two invocations, the first killed for memory in the top's route (about 5 h 33 min without it) | r27 |
 
 The rate switch ran on r27's netlists with SDF at SS and FF, after `make
-signoff`. The cfg_clk figure is r26's, whose tree r27 repeated.
+signoff`, and not on r28's. The cfg_clk figure is r26's, whose tree r27
+repeated.
 
 ## What is closed and what is open
 
@@ -78,17 +92,22 @@ Closed:
 * The flow from synthesis to GDS for both levels, with a routing ECO and a
   timing ECO stage after routing, content stamps, and a database saved
   after each stage.
-* `link_port`: SIGNOFF PASS (r22, repeated by r27).
+* `link_port`: SIGNOFF PASS (r22, repeated by r27 and r28).
 * The top: placement, routing, DRC and LVS, the PHY port budgets, the clock
   slew limit, port buffers, the band cut, the scan flush and the rate-switch
   simulation at SS and FF.
 * The hand-off views (`make handoff`) and the integration notes.
 
 Open (each in `signoff/pending`):
-* The top's setup, hold and slew after its timing ECO (r26, repeated by
-  r27). The last misses lie on paths whose setup and hold pull against each other, since
-  the top's clock tree reaches its registers and the partitions' registers
-  at very different times.
+* The top's setup, hold, slew and port skew after its timing ECO (r28).
+  The closing round of r28 halved the slew and functional hold misses but
+  lost its setup gain in its own route, since its sessions time the nets
+  that they change without wires. The home-agent inputs have no hold
+  window: their budgets count from the mean clock arrival, which the
+  partitions' registers lead, and their register branch stands further
+  behind that mean at FF than at SS, so a hold delay at FF costs over twice
+  as much of their setup room at SS; the same register now misses the port
+  skew limit at FF by 2 ps.
 * The top's core_clk skew and insertion. The partitions' own trees take
   316 to 354 ps behind their clock pins, and the farthest pin is reached
   after about 180 ps of root muxes and buffers and 232 ps of trunk, so
@@ -98,17 +117,17 @@ Open (each in `signoff/pending`):
 * Flat timing across the hierarchy, for the same reasons.
 * The top's power and IR groups (`tool:` rows): the locked power table names
   fakeregfile_64x64, which lies only inside the partitions, and the command
-  stops on it at the top, again with signoff 1.6d. The project's own check
-  (`make check-power-ir`) stands in and read 1.543% and 1.571% against
-  1.5% on r27 (release 1.0), with a global activity of 0.2 that was an
-  assumption. Since release 1.0 it takes the activity of the bench's
-  workload run on the routed netlists of both levels. Its figures with that
-  activity are still to be taken on a routed top: the trace of r27's
-  netlists was killed for memory beside the top's sign-off. On the placed
-  top with the synthesized netlist it read 1.714% and 1.643%. The timer
-  drops the file's activity on about 5% of the placed top's pins, mostly
-  inputs fed from partition outputs, which then count as idle, so the
-  figure reads slightly low.
+  stops on it at the top, again with signoff 1.6d on r28. The project's own
+  check (`make check-power-ir`) stands in. It takes the activity of the
+  bench's workload run on the routed netlists of both levels, and has not
+  yet run on a routed top: the trace of r27's netlists was killed for
+  memory, and r28's was not started for lack of time. With a global
+  activity of 0.2 in its place, r27 read 1.543% and 1.571%, all of it at
+  row ends beside the home agents' macros fed from one side; r28's grid
+  puts a strap pair at each such row end and reads 1.223% and 1.313%
+  (runs/trials/regrid_ir.sh). The timer drops the trace's activity on
+  about 5% of the placed top's pins, mostly inputs fed from partition
+  outputs, which then count as idle, so the figure reads slightly low.
 * The link model leaves out traffic in both directions and four VCs, and
   neither Murphi model proves liveness as a temporal property (plan,
   "Protocol models").
