@@ -115,7 +115,10 @@ Two routes of the closing round were tried on that result and stopped:
   4,460 in r27's route stage), but at 4 threads it would have ended after
   midnight, and it could not run beside r28's route for memory (each peaks
   at 26 to 29 GB of the machine's 47), so it was stopped at 30% of the first
-  pass. The closing route is first run whole in r28.
+  pass. The closing route is first run whole in r28. Before r28 reached
+  it, the same step was run on a copy of the closing sessions' result up to
+  the start of its detailed route, and the final swap and check steps on a
+  copy of that result, to see that they run.
 
 Run r28
 -------
@@ -126,7 +129,7 @@ floorplan and scan, and the top ran again from its grid. The stages were
 driven by hand in two steps, ``make route-eco-router NUM_THREADS=8``, then
 ``make gds-router NUM_THREADS=8``, with the partition's sign-off run beside
 the top's route (it repeated r27's PASS, 28 groups), and the top's
-sign-off beside the project's checks. make was stopped for 28 minutes
+sign-off beside the project's checks. make was stopped for 29 minutes
 between the global route and the detailed route so that a closing-route
 trial on r27 could keep its memory; it was then stopped in turn.
 
