@@ -121,7 +121,8 @@ Open (each in `signoff/pending`):
   check (`make check-power-ir`) stands in. It takes the activity of the
   bench's workload run on the routed netlists of both levels, and has not
   yet run on a routed top: the trace of r27's netlists was killed for
-  memory, and r28's was not started for lack of time. With a global
+  memory, and r28's was built but had not ended its simulation when the
+  session closed. With a global
   activity of 0.2 in its place, r27 read 1.543% and 1.571%, all of it at
   row ends beside the home agents' macros fed from one side; r28's grid
   puts a strap pair at each such row end and reads 1.223% and 1.313%
