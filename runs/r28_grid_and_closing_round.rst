@@ -206,9 +206,11 @@ IR, activity 0.2            1.543% / 1.571%             1.223% / 1.313%
 
 The IR figures of r28 come from the trial's copy of the check on r28's
 routed top (``runs/trials/regrid_ir.sh``, its ``base`` step), since the
-workload trace that the check itself takes was started after the sign-off
-(03:20 UTC), built in 3,127 s at 4 threads, and had not ended its
-simulation when the session closed. The
+workload trace that the check itself takes ran after the sign-off (build
+3,127 s, simulation 2,503 s at 4 threads). ``make check-power-ir`` on it:
+``Activity: 220975 of 220975 pins ... (100.00%)``, ``Check power_ir router:
+PASS (VDD 4.43 mV (0.633%), VSS 4.82 mV (0.689%), within 1.5%; cells
+44.33 mW``. The
 project's other checks passed as in r27: scan flush (68 chains at the top,
 12 in the partition), four-state, the band cut, both floorplan checks on the
 final databases (partition utilization 52.3%, SLVT 17.6% and 16.1%) and the

@@ -93,3 +93,4 @@ r28,router,timing_eco,fdaee7b,-33.8,,-50.4,,0,,first round then closing round wi
 r28,router,signoff,fdaee7b,-33.8,-162,-46.1,,0,9671.6,SIGNOFF FAIL 24 passed; failed clocks (port skew 43.7 ps at u_ha0/out_ready_q FF); open power ir (tool:) slack electrical (30 pins at SS)
 r28,router,checks,fdaee7b,-41.8,,-60.0,,,,flat timing FAIL; clock tree FAIL (skew 413.7 insertion 819.0 SS); IR with activity 0.2 VDD 1.223% VSS 1.313% (trial copy); workload trace not run; scan flush four-state band cut floorplan PASS
 r28,link_port,signoff,fdaee7b,2.1,,2.2,,0,4536.1,SIGNOFF PASS 28 groups (partition unchanged since r27)
+r28,router,power_ir,fdaee7b,,,,,,,make check-power-ir with the workload trace of the routed netlists: PASS VDD 0.633% VSS 0.689% (100% pins annotated; cells 44.33 mW)

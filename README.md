@@ -59,7 +59,7 @@ in a full build (runs/r28_grid_and_closing_round.rst).
 | core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 413.7 / 819.0 ps, partitions' registers counted (r27: 386.8 / 792.9 ps) | r28 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 1.223%, VSS 1.313% with activity 0.2 (the trial's copy of the own check; r27: 1.543%, 1.571%); not yet with the workload trace | r28 |
+| static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
 | partition utilization, routed | 53%, within one point | 52.3% | (none) | r27, r28 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
@@ -119,10 +119,8 @@ Open (each in `signoff/pending`):
   fakeregfile_64x64, which lies only inside the partitions, and the command
   stops on it at the top, again with signoff 1.6d on r28. The project's own
   check (`make check-power-ir`) stands in. It takes the activity of the
-  bench's workload run on the routed netlists of both levels, and has not
-  yet run on a routed top: the trace of r27's netlists was killed for
-  memory, and r28's was built but had not ended its simulation when the
-  session closed. With a global
+  bench's workload run on the routed netlists of both levels; on r28 it
+  read 0.633% and 0.689% (trace 5,816 s at 4 threads). With a global
   activity of 0.2 in its place, r27 read 1.543% and 1.571%, all of it at
   row ends beside the home agents' macros fed from one side; r28's grid
   puts a strap pair at each such row end and reads 1.223% and 1.313%
