@@ -33,8 +33,8 @@ grid) mends the IR drop at its cause, 1.223% and 1.313% with the global
 activity of release 1.0, and halves the slew and functional hold misses,
 but its top gives SIGNOFF FAIL: one home-agent register misses the port
 skew limit at FF by 2 ps, now a row of `signoff/pending`, and setup reads
--33.8 ps. The workload-activity power check has not yet run on a routed
-top.
+-33.8 ps. Its workload-activity power check (`make check-power-ir`) passes
+at 0.633% and 0.689% (r28, commit fdaee7b).
 
 ## Targets and results
 
