@@ -377,6 +377,18 @@ proc route_with_retry {name} {
   check_supplies -cells
 }
 
+# CLOSING SESSIONS
+# A closing session reads the first round's SPEF, which holds only the nets
+# that the first round routed. Each net that a session or an earlier one
+# adds or splits by a buffer is estimated from the placement instead: the
+# estimate comes first, and the SPEF then replaces it on every net that it
+# holds. In r28 the closing sessions timed such nets without wires
+# (EST-0027), read +6.1 ps of setup at SS, and its route gave -33.8 ps.
+proc closing_session {mode corner} {
+  estimate_parasitics -placement
+  edit_session $mode $corner
+}
+
 switch $step {
   clock_slew {
     load_stage $eco_in tt
@@ -588,7 +600,7 @@ switch $step {
     #                   the slower tree shows at SS, with the same guard
     #   close_route     every signal net routed again but the clock's
     load_stage $eco_in ss
-    edit_session func_full ss
+    closing_session func_full ss
     write_snapshot
     remove_fillers
     unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -603,7 +615,7 @@ switch $step {
   }
   close_ff_func {
     load_stage $out/timing_eco_close_ss.odb ff
-    edit_session func_full ff
+    closing_session func_full ff
     hold_guarded
     hold_endpoints ff
     legalise_new_cells
@@ -612,7 +624,7 @@ switch $step {
   }
   close_ff_shift {
     load_stage $out/timing_eco_close_func.odb ff
-    edit_session scan_shift ff
+    closing_session scan_shift ff
     hold_guarded
     hold_endpoints ff
     legalise_new_cells
@@ -621,7 +633,7 @@ switch $step {
   }
   close_ss_shift {
     load_stage $out/timing_eco_close_shift.odb ss
-    edit_session scan_shift ss
+    closing_session scan_shift ss
     hold_guarded
     hold_endpoints ss
     legalise_new_cells
