@@ -600,9 +600,11 @@ switch $step {
     #                   the slower tree shows at SS, with the same guard
     #   close_route     every signal net routed again but the clock's
     load_stage $eco_in ss
+    # The fillers come out ahead of the estimate: removed after it, they
+    # leave the estimator with stale nets, and the repair stops on EST-0104.
+    remove_fillers
     closing_session func_full ss
     write_snapshot
-    remove_fillers
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -max_wire_length 150
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
