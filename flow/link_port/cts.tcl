@@ -10,6 +10,93 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# CLOCK GATES
+# The tree builder balanced every core branch to the deepest one, a gate
+# behind a leaf of the macro tree with a subtree of its own, and put 37
+# delay buffers into the core tree (130 ps ahead of the register tree's
+# root), so the core registers sat 316 to 354 ps behind the clock pin at SS
+# (r28). Each gate now drives its registers itself: a gate of more than 40
+# registers is cloned into gates of at most 32, every gate stands at the
+# middle of its registers and takes the ICGx4 size (ICGx5 above 24
+# registers, ICGx2 under 16), and the tree builder leaves the gated nets
+# alone. The clones share the gate's clock, enable and test pins, so they
+# gate as the one gate did.
+proc net_loads_db {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clones 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+  set loads [get_pins -of_objects $gated_net -filter "direction == input"]
+  set count [llength $loads]
+  if {$count <= 40} {
+    continue
+  }
+  set parts [expr {int(ceil($count / 32.0))}]
+  set size [expr {int(ceil($count / double($parts)))}]
+  set items {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    lappend items [list $load $x $y]
+  }
+  set items [lsort -real -index 1 $items]
+  for {set part 1} {$part < $parts} {incr part} {
+    incr clones
+    set clone [make_instance clock_gate_clone_$clones [get_property $cell ref_name]]
+    foreach name {CLK ENA SE} {
+      connect_pin [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == $name"]] \
+        [get_pins -of_objects $clone -filter "lib_pin_name == $name"]
+    }
+    set clone_net [make_net clock_gate_clone_${clones}_gclk]
+    connect_pin $clone_net [get_pins -of_objects $clone -filter "lib_pin_name == GCLK"]
+    foreach item [lrange $items [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      disconnect_pin $gated_net [lindex $item 0]
+      connect_pin $clone_net [lindex $item 0]
+    }
+    place_inst -name clock_gate_clone_$clones -status PLACED -location {0 0}
+  }
+}
+
+set gated_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [net_loads_db $net]
+  set count [llength $loads]
+  set size ICGx4
+  if {$count < 16} {
+    set size ICGx2
+  } elseif {$count > 24} {
+    set size ICGx5
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flop_tag]
+  if {$count > 0} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    $inst setPlacementStatus PLACED
+  }
+  lappend gated_nets [$net getName]
+}
+puts "Clock gates: $clones clones, [llength $gated_nets] gates at their registers"
+set_cts_config -skip_nets $gated_nets
+detailed_placement
+
 # TREES
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$flop_tag \
@@ -17,6 +104,86 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# CORE GATE DRIVERS
+# The core tree's delay buffers come out, and the core gates leave the macro
+# tree's leaves for a branch of their own: one root buffer on the core
+# tree's root net and a driver for every ten gates or fewer, each at the
+# middle of its gates. On r28's placement at SS (estimated wires) the core
+# registers came to 237 to 269 ps (r28's tree stage: 320 to 355 ps). The rx
+# and tx trees keep their balance.
+set delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "*delaybuf_*_core_clk" [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
+set core_root_net [get_nets -of_objects [get_pins -of_objects [get_cells clkbuf_0_core_clock] -filter "direction == input"]]
+set core_gates {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend core_gates [list $pin $x $y]
+  }
+}
+if {[llength $core_gates] == 0} {
+  error "no clock gate on core_clk"
+}
+proc centre_of {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $items] / $dbu}] [expr {$y / [llength $items] / $dbu}]]
+}
+set gate_root [make_instance clkbuf_gates_root BUFx12f_ASAP7_75t_$flop_tag]
+set gate_root_net [make_net clknet_gates_root]
+connect_pin $core_root_net [get_pins -of_objects $gate_root -filter "direction == input"]
+connect_pin $gate_root_net [get_pins -of_objects $gate_root -filter "direction == output"]
+place_inst -name clkbuf_gates_root -status PLACED -location [centre_of $core_gates]
+set core_gates [lsort -real -index 1 $core_gates]
+set parts [expr {int(ceil([llength $core_gates] / 10.0))}]
+set size [expr {int(ceil([llength $core_gates] / double($parts)))}]
+for {set part 0} {$part < $parts} {incr part} {
+  set group [lrange $core_gates [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  set driver [make_instance clkbuf_gates_$part BUFx12f_ASAP7_75t_$flop_tag]
+  set driver_net [make_net clknet_gates_$part]
+  foreach item $group {
+    set pin [lindex $item 0]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $driver_net $pin
+  }
+  connect_pin $gate_root_net [get_pins -of_objects $driver -filter "direction == input"]
+  connect_pin $driver_net [get_pins -of_objects $driver -filter "direction == output"]
+  place_inst -name clkbuf_gates_$part -status PLACED -location [centre_of $group]
+}
+# Tree buffers that drove only gates are left without a load.
+set emptied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 1} {
+    set cell [get_cells [$inst getName]]
+    foreach pin [get_pins -of_objects $cell] {
+      set pin_net [get_nets -quiet -of_objects $pin]
+      if {$pin_net ne ""} {
+        disconnect_pin $pin_net $pin
+      }
+    }
+    delete_instance [$inst getName]
+    incr emptied
+  }
+}
+puts "Core gates: [llength $delay_buffers] delay buffers out, [llength $core_gates] gates behind $parts drivers, $emptied empty tree buffers out"
 
 # ROOT BUFFERS
 # The tree builder strings two root buffers of fanout one between the
