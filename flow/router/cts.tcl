@@ -239,9 +239,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend root_chain [$inst getName]
   }
 }
-if {[llength $root_chain] > 0} {
-  remove_buffers {*}$root_chain
+# remove_buffers leaves the three behind the root mux, whose nets cross the
+# clock unit's boundary (r28: 37 ps ahead of every register), so each buffer
+# of the chain hands its loads to its input net and goes.
+set bypassed 0
+foreach name $root_chain {
+  set cell [get_cells $name]
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set output_pin [get_pins -of_objects $cell -filter "direction == output"]
+  set output_net [get_nets -of_objects $output_pin]
+  foreach load [net_loads $output_net] {
+    disconnect_pin $output_net $load
+    connect_pin $input_net $load
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+  }
+  delete_instance $name
+  incr bypassed
 }
+puts "Root chain: $bypassed buffers bypassed"
 
 # PARTITION TRUNK
 # The tree builder reached the partition pins through some 450 ps of
