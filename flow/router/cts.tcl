@@ -252,10 +252,16 @@ foreach name $root_chain {
     disconnect_pin $output_net $load
     connect_pin $input_net $load
   }
+  set output_db_net [sta::sta_to_db_net $output_net]
   foreach pin [get_pins -of_objects $cell] {
     disconnect_pin [get_nets -of_objects $pin] $pin
   }
   delete_instance $name
+  # The emptied net keeps the tree's wide rule, and an empty net has no
+  # extent to judge it by.
+  if {[llength [$output_db_net getITerms]] == 0 && [llength [$output_db_net getBTerms]] == 0} {
+    odb::dbNet_destroy $output_db_net
+  }
   incr bypassed
 }
 puts "Root chain: $bypassed buffers bypassed"
