@@ -105,6 +105,40 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Each buffer of the list hands its loads to its input net and goes, with
+# its emptied net; remove_buffers leaves those whose nets cross a module's
+# boundary.
+proc bypass_buffers {names} {
+  foreach name $names {
+    set cell [get_cells $name]
+    set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set output_db_net [sta::sta_to_db_net $output_net]
+    foreach load [get_pins -of_objects $output_net -filter "direction == input"] {
+      disconnect_pin $output_net $load
+      connect_pin $input_net $load
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+    }
+    delete_instance $name
+    if {[llength [$output_db_net getITerms]] == 0 && [llength [$output_db_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_db_net
+    }
+  }
+}
+
+# The tree builder takes -skip_nets by names without their escapes, so it
+# still built small trees behind the slot gates, whose names hold brackets
+# (lp30 trial: two levels, 45 ps behind each gate). Those buffers go.
+set gated_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_*gated_clk [$inst getName]]} {
+    lappend gated_buffers [$inst getName]
+  }
+}
+bypass_buffers $gated_buffers
+
 # CORE GATE DRIVERS
 # The core tree's delay buffers come out, and the core gates leave the macro
 # tree's leaves for a branch of their own: one root buffer on the core
@@ -164,7 +198,91 @@ for {set part 0} {$part < $parts} {incr part} {
   connect_pin $driver_net [get_pins -of_objects $driver -filter "direction == output"]
   place_inst -name clkbuf_gates_$part -status PLACED -location [centre_of $group]
 }
-# Tree buffers that drove only gates are left without a load.
+# MACRO CLOCKS
+# Without the delay buffers the macro tree's leaves reached the core macros'
+# clock pins from 170 to 284 ps at SS (trial lp30, routed), and the replay
+# buffer's write clock, 16 ps behind the registers' mean, missed hold by
+# 4.5 ps at FF from the flit inputs. Each core macro clock pin takes a
+# driver of its own beside it, fed from a root buffer by the scan mux
+# through a BUFx4 for every 42 ps that it stands under the registers' mean
+# less 15 ps: a BUFx4 ahead of the driver added 42 ps at SS in a trial on
+# r28's placement. Fed from the mux's own net, the drivers slowed every
+# register by 50 ps.
+proc timing_with_tree {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE) func_full
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_timing_derate
+}
+
+proc core_clock_pin {pin} {
+  set clocks [get_property $pin clocks]
+  return [expr {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"}]
+}
+
+# The write clock pins are no register clock pins to the timer, so every
+# clock pin of a macro is taken by name.
+set macro_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {clk rclk wclk} && [core_clock_pin $pin]} {
+      lappend macro_pins $pin
+    }
+  }
+}
+set macro_root [make_instance clkbuf_macros_root BUFx12f_ASAP7_75t_$flop_tag]
+set macro_root_net [make_net clknet_macros_root]
+connect_pin $core_root_net [get_pins -of_objects $macro_root -filter "direction == input"]
+connect_pin $macro_root_net [get_pins -of_objects $macro_root -filter "direction == output"]
+set mux_box [[[ord::get_db_block] findInst u_core_scan_mux/_6_] getBBox]
+place_inst -name clkbuf_macros_root -status PLACED -location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+set macro_drivers {}
+set count 0
+foreach pin $macro_pins {
+  incr count
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set driver [make_instance clkbuf_macro_$count BUFx12f_ASAP7_75t_$flop_tag]
+  set driver_net [make_net clknet_macro_$count]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin $driver_net $pin
+  connect_pin $macro_root_net [get_pins -of_objects $driver -filter "direction == input"]
+  connect_pin $driver_net [get_pins -of_objects $driver -filter "direction == output"]
+  place_inst -name clkbuf_macro_$count -status PLACED -location $location
+  lappend macro_drivers [list clkbuf_macro_$count $pin $location]
+}
+timing_with_tree
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fake* [get_property $cell ref_name]] && [core_clock_pin $pin]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set macro_chain 0
+foreach item $macro_drivers {
+  lassign $item name pin location
+  set arrival [get_property $pin arrival_max_rise]
+  set stages [expr {max(0, int(round(($register_mean - 15.0 - $arrival) / 42.0)))}]
+  set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr macro_chain
+    set buffer [make_instance clkbuf_macro_chain_$macro_chain BUFx4_ASAP7_75t_$flop_tag]
+    set buffer_net [make_net clknet_macro_chain_$macro_chain]
+    set net [get_nets -of_objects $input]
+    disconnect_pin $net $input
+    connect_pin $buffer_net $input
+    connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+    connect_pin $buffer_net [get_pins -of_objects $buffer -filter "direction == output"]
+    place_inst -name clkbuf_macro_chain_$macro_chain -status PLACED -location $location
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  puts [format "Macro clock %s: %.1f ps against the registers' mean %.1f ps, %d buffers" [get_full_name $pin] $arrival $register_mean $stages]
+}
+
+# Tree buffers that drove only gates or macros are left without a load.
 set emptied 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -183,7 +301,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr emptied
   }
 }
-puts "Core gates: [llength $delay_buffers] delay buffers out, [llength $core_gates] gates behind $parts drivers, $emptied empty tree buffers out"
+puts "Core gates: [llength $delay_buffers] delay buffers out, [llength $gated_buffers] gated tree buffers out, [llength $core_gates] gates behind $parts drivers, $emptied empty tree buffers out"
 
 # ROOT BUFFERS
 # The tree builder strings two root buffers of fanout one between the
@@ -195,9 +313,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend root_chain [$inst getName]
   }
 }
-if {[llength $root_chain] > 0} {
-  remove_buffers {*}$root_chain
-}
+bypass_buffers $root_chain
 
 # HALF-RATE WORD CLOCK
 # The tree is built for func_full, where tx_clk is tx_full_clk, so the five
