@@ -94,3 +94,6 @@ r28,router,signoff,fdaee7b,-33.8,-162,-46.1,,0,9671.6,SIGNOFF FAIL 24 passed; fa
 r28,router,checks,fdaee7b,-41.8,,-60.0,,,,flat timing FAIL; clock tree FAIL (skew 413.7 insertion 819.0 SS); IR with activity 0.2 VDD 1.223% VSS 1.313% (trial copy); workload trace not run; scan flush four-state band cut floorplan PASS
 r28,link_port,signoff,fdaee7b,2.1,,2.2,,0,4536.1,SIGNOFF PASS 28 groups (partition unchanged since r27)
 r28,router,power_ir,fdaee7b,,,,,,,make check-power-ir with the workload trace of the routed netlists: PASS VDD 0.633% VSS 0.689% (100% pins annotated; cells 44.33 mW)
+r29,router,timing_eco,a97a0b3,-23.8,,-46.0,,0,,closing round with estimated wires on changed nets (first round taken from r28); closing sessions SS setup -19.5; checks SS -23.8 FF func hold -25.5 FF shift hold -46.0; 5777 s at 8 threads
+r29,router,signoff,a97a0b3,-23.8,,-41.0,,0,,SIGNOFF FAIL 23 pass; clocks fails only on its pending row (port skew met); levels fails (no partition sign-off run in this build folder); open power ir slack electrical (25 pins 0.349 ns SS)
+r29,router,checks,a97a0b3,-41.1,,-49.5,,,,flat timing FAIL; clock tree FAIL (skew 404.4 insertion 808.5 SS); scan flush four-state band cut floorplan PASS
