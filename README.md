@@ -7,7 +7,7 @@ built in ASAP7 at a 1.2 GHz core clock as one top, `router`, holding four
 hardened `link_port` partitions (34 SRAM macros in all), signed off in the
 modes `func_full`, `func_half` and `scan_shift`.
 
-![router after routing and the timing ECO with its closing round (run r28)](runs/pictures/router_r28_small.png)
+![router after routing and the timing ECO with its closing round (run r29)](runs/pictures/router_r29_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (sizes, pipeline,
 clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
@@ -36,6 +36,19 @@ skew limit at FF by 2 ps, now a row of `signoff/pending`, and setup reads
 -33.8 ps. Its workload-activity power check (`make check-power-ir`) passes
 at 0.633% and 0.689% (r28, commit fdaee7b).
 
+Run r29 (commit a97a0b3, r28's top with the closing round run again, its
+sessions now estimating the wires of the nets that they change) takes the
+top's setup to -23.8 ps, meets the port skew and cuts the slew misses to 25
+pins; its top gives SIGNOFF FAIL only because its build folder holds no
+sign-off run of the partition (group `levels`) and the port skew's pending
+row is no longer needed. The commits after r29 shorten the partition's
+clock tree and bypass the top's root chain (runs/r30_partition_tree.rst):
+in trials the partition's core registers moved from 316 to 354 ps behind
+its clock pin to 203 to 283 ps, and the partitions' means at the top's
+tree stage from 745 to 630 ps. No full build has run them yet, and a
+routed trial of the partition with the first of them missed hold by 2.3
+and 4.5 ps on four endpoints.
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
@@ -45,18 +58,20 @@ checkout of commit 2150bc6, which repeated r22 figure for figure, and r28
 repeated them. The top's come from r28: commit fdaee7b, built from its grid
 stage on in a copy of r27's build folder (the content stamps kept the rest),
 with the row-end straps, the setup-only global route and the timing ECO's
-closing round; r27's figures stand beside them where they differ. Commit
-163e832 adds hold chains at endpoints to the closing round and has not run
-in a full build (runs/r28_grid_and_closing_round.rst).
+closing round, and from r29, which ran the closing round again on r28's
+first round with commits 163e832 (hold chains at endpoints) and a97a0b3
+(runs/r29_closing_estimate.rst); r28's figures stand beside them where they
+differ. The partition's figures are those of its tree before commit
+b5570fc.
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 28 groups | FAIL, 24 groups pass, port skew fails by 2 ps, 4 open (r27: OPEN, 25 pass) | r28 |
-| setup, every mode, SS | 0 | +2.1 ps | -33.8 ps (11 endpoints, `u_port3` to the allocator; r27: -28.9 ps) | r28 |
-| hold, every mode, SS and FF | 0 | +2.2 ps | -13.8 ps FF func, -46.1 ps FF scan_shift, SS met (r27: -18.7, -38.4, -5.5 ps) | r28 |
-| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF | r28 |
-| slew, capacitance, fanout | limits of the kit | met | 30 pins over 0.32 ns at SS (worst 0.345 ns; r27: 63, 0.399 ns) | r28 |
-| core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 413.7 / 819.0 ps, partitions' registers counted (r27: 386.8 / 792.9 ps) | r28 |
+| sign-off command | SIGNOFF PASS | PASS, 28 groups | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | r29 |
+| setup, every mode, SS | 0 | +2.1 ps | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | r29 |
+| hold, every mode, SS and FF | 0 | +2.2 ps | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | r29 |
+| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew met (r28: 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF) | r29 |
+| slew, capacitance, fanout | limits of the kit | met | 25 pins over 0.32 ns at SS (worst 0.349 ns; r28: 30, 0.345 ns) | r29 |
+| core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted (r28: 413.7 / 819.0 ps) | r29 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
 | static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
@@ -65,7 +80,7 @@ in a full build (runs/r28_grid_and_closing_round.rst).
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
 | DRC, LVS | clean | clean | clean | r27, r28 |
 | detailed-route markers | none | 0 | 0 | r27, r28 |
-| flat timing across the hierarchy | 0 | | setup -41.8 ps, hold -60.0 ps (scan_shift FF; r27: -43.7, -41.0 ps) | r28 |
+| flat timing across the hierarchy | 0 | | setup -41.1 ps, hold -49.5 ps (scan_shift FF; r28: -41.8, -60.0 ps) | r29 |
 | scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27, r28 |
 | four-state run | no unknown control output | pass | pass | r27, r28 |
 | rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits, 1,417 s) and FF (6,184 flits, 1,366 s); the fault case fails as it must (703 s) | r27 |
@@ -99,21 +114,21 @@ Closed:
 * The hand-off views (`make handoff`) and the integration notes.
 
 Open (each in `signoff/pending`):
-* The top's setup, hold, slew and port skew after its timing ECO (r28).
-  The closing round of r28 halved the slew and functional hold misses but
-  lost its setup gain in its own route, since its sessions time the nets
-  that they change without wires. The home-agent inputs have no hold
-  window: their budgets count from the mean clock arrival, which the
-  partitions' registers lead, and their register branch stands further
-  behind that mean at FF than at SS, so a hold delay at FF costs over twice
-  as much of their setup room at SS; the same register now misses the port
-  skew limit at FF by 2 ps.
-* The top's core_clk skew and insertion. The partitions' own trees take
-  316 to 354 ps behind their clock pins, and the farthest pin is reached
-  after about 180 ps of root muxes and buffers and 232 ps of trunk, so
-  600 ps cannot be met while the partition's tree stays as it is (r27
-  record). The top's branches are delayed to the partitions by BUFx4
-  chains, which scale with the corner unlike the trunks' wires.
+* The top's setup, hold and slew after its timing ECO (r29). The closing
+  round's sessions now estimate the wires of the nets that they change and
+  see the last -19.5 ps of setup that their repair cannot mend. The
+  home-agent inputs have no hold window: their budgets count from the mean
+  clock arrival, which the partitions' registers lead, and their register
+  branch stands further behind that mean at FF than at SS, so a hold delay
+  at FF costs over twice as much of their setup room at SS (249 endpoints
+  left without room by r29's hold chains).
+* The top's core_clk skew and insertion. In r28 and r29 the partitions' own
+  trees took 316 to 354 ps behind their clock pins. The commits after r29
+  shorten them to about 203 to 283 ps and take 37 ps out of the top's root
+  (trials only, runs/r30_partition_tree.rst); at the top's tree stage the
+  farthest partition's registers then reach 609 to 652 ps, the top's root
+  tree spreads 128 ps with its latest leaves 193 um from their node, and
+  the cfg divider, the earliest sink, stands at 405 ps.
 * Flat timing across the hierarchy, for the same reasons.
 * The top's power and IR groups (`tool:` rows): the locked power table names
   fakeregfile_64x64, which lies only inside the partitions, and the command
