@@ -132,8 +132,8 @@ Open (each in `signoff/pending`):
 * Flat timing across the hierarchy, for the same reasons.
 * The top's power and IR groups (`tool:` rows): the locked power table names
   fakeregfile_64x64, which lies only inside the partitions, and the command
-  stops on it at the top, again with signoff 1.6d on r28. The project's own
-  check (`make check-power-ir`) stands in. It takes the activity of the
+  stops on it at the top, again with signoff 1.6d on r28 and r29. The
+  project's own check (`make check-power-ir`) stands in. It takes the activity of the
   bench's workload run on the routed netlists of both levels; on r28 it
   read 0.633% and 0.689% (trace 5,816 s at 4 threads). With a global
   activity of 0.2 in its place, r27 read 1.543% and 1.571%, all of it at
