@@ -420,30 +420,11 @@ proc timing_with_tree {} {
 # middle, fed from the end of the divider's trunk, which already crosses the
 # band to the west. The root balance then delays that branch like a root's,
 # and CTS buffers left without loads are removed.
-set far_loads {}
-set far_x 0.0
-set far_y 0.0
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]] ||
-      [clock_origin $pin] ne [list root clock_root_u_core_scan_mux]} {
-    continue
-  }
-  lassign [instance_location $cell] x y
-  if {abs($x - $root_x) + abs($y - $root_y) > 400.0} {
-    lappend far_loads $pin
-    set far_x [expr {$far_x + $x}]
-    set far_y [expr {$far_y + $y}]
-  }
-}
-if {[llength $far_loads] > 0} {
-  set old_nets [lsort -unique [lmap pin $far_loads {get_nets -of_objects $pin}]]
-  set divider_pin [lindex [get_pins -of_objects [get_cells u_clocks/cfg_divide_q*] -filter "lib_pin_name == CLK"] 0]
-  set far_count [llength $far_loads]
-  insert_clock_buffer [get_nets -of_objects $divider_pin] $far_loads clock_root_core_west $root_buffer_master \
-    [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]]
+# The tree buffers above the given nets that are left without a load go,
+# up to the first that still drives one; the count is returned.
+proc remove_empty_branches {nets} {
   set removed 0
-  foreach net $old_nets {
+  foreach net $nets {
     while {$net ne "" && [llength [net_loads $net]] == 0} {
       set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
       if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -460,7 +441,80 @@ if {[llength $far_loads] > 0} {
       set net $upper
     }
   }
-  puts "Far registers: $far_count behind clock_root_core_west, $removed tree buffers removed"
+  return $removed
+}
+
+# The ungated registers on the core root, each as {pin x y}
+proc core_root_registers {} {
+  set items {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] ||
+        [clock_origin $pin] ne [list root clock_root_u_core_scan_mux]} {
+      continue
+    }
+    lassign [instance_location $cell] x y
+    lappend items [list $pin $x $y]
+  }
+  return $items
+}
+
+set far_loads {}
+set far_x 0.0
+set far_y 0.0
+foreach item [core_root_registers] {
+  lassign $item pin x y
+  if {abs($x - $root_x) + abs($y - $root_y) > 400.0} {
+    lappend far_loads $pin
+    set far_x [expr {$far_x + $x}]
+    set far_y [expr {$far_y + $y}]
+  }
+}
+if {[llength $far_loads] > 0} {
+  set old_nets [lsort -unique [lmap pin $far_loads {get_nets -of_objects $pin}]]
+  set divider_pin [lindex [get_pins -of_objects [get_cells u_clocks/cfg_divide_q*] -filter "lib_pin_name == CLK"] 0]
+  set far_count [llength $far_loads]
+  insert_clock_buffer [get_nets -of_objects $divider_pin] $far_loads clock_root_core_west $root_buffer_master \
+    [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]]
+  puts "Far registers: $far_count behind clock_root_core_west, [remove_empty_branches $old_nets] tree buffers removed"
+  detailed_placement
+}
+
+# EAST REGISTERS
+# The core root's registers stand packed between x 286 and 418 um, but the
+# crossbar's and allocator's registers for the east ports stand by those
+# ports' pins. The tree builder hung them on a leaf 193 um east of the tree
+# node that drove it, through a wire repeater into 170 ps of slew, 110 ps
+# after the tree's mean (trial t31, u_xbar/out_valid_q[2] at 782 ps). Every
+# register on the core root more than 100 um east of the root's median
+# register moves to a buffer of its own at their middle, with a trunk from
+# the early buffer, and the root balance then delays that branch like a
+# root's (trial t33: 4 registers, the root's tree 654 to 715 ps).
+set root_registers [core_root_registers]
+set median_x [lindex [lindex [lsort -real -index 1 $root_registers] [expr {[llength $root_registers] / 2}]] 1]
+set east_loads {}
+set east_x 0.0
+set east_y 0.0
+foreach item $root_registers {
+  lassign $item pin x y
+  if {$x > $median_x + 100.0} {
+    lappend east_loads $pin
+    set east_x [expr {$east_x + $x}]
+    set east_y [expr {$east_y + $y}]
+  }
+}
+if {[llength $east_loads] > 0} {
+  set old_nets [lsort -unique [lmap pin $east_loads {get_nets -of_objects $pin}]]
+  set east_count [llength $east_loads]
+  set early_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_early] -filter "direction == output"]]
+  set east_net [insert_clock_buffer $early_net {} clock_root_core_east $root_buffer_master \
+    [list [expr {$east_x / $east_count}] [expr {$east_y / $east_count}]]]
+  foreach pin $east_loads {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $east_net $pin
+  }
+  clock_trunk $early_net [list [get_pins clock_root_core_east/A]] [instance_location [get_cells clock_early]] east_trunk
+  puts "East registers: $east_count behind clock_root_core_east, [remove_empty_branches $old_nets] tree buffers removed"
   detailed_placement
 }
 
