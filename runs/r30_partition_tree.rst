@@ -119,6 +119,15 @@ strip): the root's registers spread from 559 to 813 ps (mean 626 ps), worse
 than one tree. The root's registers are packed between x 286 and 418 um,
 so the strips were narrow and uneven; the change was not kept.
 
+Trial t33 (t31's placement; the root's registers more than 100 um east of
+its median register, 4 of them, moved to a buffer of their own with a trunk
+from the early buffer, as the far registers at the west already are; commit
+``d9a7db1``): the root's tree stands 654 to 715 ps (t31: 654 to 782 ps),
+the top's core registers all but the divider and the root mux's registers
+between 575 and 715 ps, and the east branch's 4 registers at 622 to
+624 ps. The latest are now allocator registers (``u_alloc/owner_q``,
+694 ps) and ``u_regs/port_req_q`` (706 ps) inside the root's cluster.
+
 What-if on t31's tree stage (trunk buffers of the partition pins and the
 early buffer swapped, estimated wires, SS, ``u_port0/core_clk``): BUFx12f
 (as built) 386.4 ps, BUFx16f 404.3 ps, BUFx24 439.8 ps, BUFx16f in SLVT
@@ -130,10 +139,12 @@ What r30 shows
 
 The partition's tree is some 95 ps shorter at SS and 50 ps at FF, and the
 top's root 35 ps shorter, so the partitions' means at the top's tree
-stage came from 745 to 630 ps. At t31 the farthest partition's registers
-reach 609 to 652 ps, and the top's own root tree spreads 128 ps, with its
-latest leaves 110 ps after its mean. 600 ps and a skew of 100 ps need,
-next: the root tree's far leaves brought to their node (or a branch of
-their own, as the far registers at the west have), the partition trunk
-made faster, and the cfg divider's place in the core skew decided with the
-cfg tree's 700 ps.
+stage came from 745 to 630 ps. At t33's tree stage (estimated wires) the
+top's latest core register stands at 715 ps and the farthest partition's
+registers reach about 610 to 655 ps, against 600 ps. What is left: the
+root tree's own depth (root mux and scan mux 70 ps, the balance chain,
+a 180 um wire to its root buffer, nine levels), the partition trunk
+(386 ps to ``u_port0``'s pin; 363 ps with the trunk in SLVT), and the cfg
+divider, the earliest sink at 405 ps, whose place in the core skew must be
+decided with the cfg tree's 700 ps. None of this is a routed figure: the
+top has not been built with these trees.
