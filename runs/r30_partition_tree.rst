@@ -127,6 +127,8 @@ the top's core registers all but the divider and the root mux's registers
 between 575 and 715 ps, and the east branch's 4 registers at 622 to
 624 ps. The latest are now allocator registers (``u_alloc/owner_q``,
 694 ps) and ``u_regs/port_req_q`` (706 ps) inside the root's cluster.
+Trial t34 ran the committed stage (``d9a7db1``) on the same placement and
+gave the same figures.
 
 What-if on t31's tree stage (trunk buffers of the partition pins and the
 early buffer swapped, estimated wires, SS, ``u_port0/core_clk``): BUFx12f
