@@ -129,15 +129,11 @@ proc bypass_buffers {names} {
 }
 
 # The tree builder takes -skip_nets by names without their escapes, so it
-# still built small trees behind the slot gates, whose names hold brackets
-# (lp30 trial: two levels, 45 ps behind each gate). Those buffers go.
+# still builds small trees behind the slot gates, whose names hold brackets
+# (two levels, 45 ps behind each gate). They stay: with them taken out
+# (trial lp31) the gates drove their 20 registers alone, and 1,317 clock
+# pins stood over the 60 ps clock slew limit at TT (86 ps at worst).
 set gated_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_*gated_clk [$inst getName]]} {
-    lappend gated_buffers [$inst getName]
-  }
-}
-bypass_buffers $gated_buffers
 
 # CORE GATE DRIVERS
 # The core tree's delay buffers come out, and the core gates leave the macro
