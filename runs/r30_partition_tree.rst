@@ -76,7 +76,25 @@ Setup was met (+2.8 ps) and the clocks group passed. The macro clock pins
 stood from 170.1 to 283.7 ps at SS, the replay buffer's write clocks 16 to
 26 ps behind the registers' mean, hence the macro drivers of ``a494786``.
 
-Trial lp31 (commit ``a494786``): see the end of this record.
+Trial lp31 (commit ``a494786``, as lp30): the route took 7,713 s at 6
+threads (lp30: 1,759 s), five markers standing from its fifth to its
+seventh iteration and 0 at the end. ``make signoff-link_port`` (14,028 s
+in all): ``SIGNOFF FAIL link_port (not signed off): 25 passed; failed:
+slack, clocks, record``::
+
+   fail setup/func_full/SS: -0.003183 ns, sw_flit_in[38] to u_replay_buffer/u_low.u_macro/wdata_in[38]; 12 of 11226 endpoints miss
+   fail hold/scan_shift/SS: -0.004199 ns, scan_in[6] to u_input_buffer/req_slot_q[2]$_DFF_P_/SI; 1 of 16457 endpoints miss
+   fail slew/func_full/TT: 86.053 ps (at most 60), u_input_buffer/g_next[59].slot_q[6]$_DFF_P_/CLK; 1317 of 5482 pins over
+   fail cell_area_um2: 4352.9, recorded as 4536.1 (within 90.7)
+
+The FF hold misses at the macro inputs are gone with the macro drivers,
+and the macro's write data now misses setup by 3.2 ps from the flit
+inputs. The clock slew misses come from taking out the slot gates' small
+trees: each ICGx4 then drove its 20 registers alone. Commit ``a91e881``
+keeps those trees again; the combination of HEAD (macro drivers with the
+slot trees) has not run routed. The record group compares the cell area
+with the figure recorded for the partition's last passing run, which a new
+tree changes.
 
 The top's root (r28)
 --------------------

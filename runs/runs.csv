@@ -97,3 +97,6 @@ r28,router,power_ir,fdaee7b,,,,,,,make check-power-ir with the workload trace of
 r29,router,timing_eco,a97a0b3,-23.8,,-46.0,,0,,closing round with estimated wires on changed nets (first round taken from r28); closing sessions SS setup -19.5; checks SS -23.8 FF func hold -25.5 FF shift hold -46.0; 5777 s at 8 threads
 r29,router,signoff,a97a0b3,-23.8,,-41.0,,0,,SIGNOFF FAIL 23 pass; clocks fails only on its pending row (port skew met); levels fails (no partition sign-off run in this build folder); open power ir slack electrical (25 pins 0.349 ns SS)
 r29,router,checks,a97a0b3,-41.1,,-49.5,,,,flat timing FAIL; clock tree FAIL (skew 404.4 insertion 808.5 SS); scan flush four-state band cut floorplan PASS
+r30,link_port,signoff,b5570fc,2.8,,-4.5,,0,,trial lp30: partition tree shortened (core regs 203.1-282.8 ps SS); SIGNOFF FAIL slack only (hold -2.3 ps SS shift 1 endpoint; -4.5 ps FF shift 3 endpoints at replay macro wdata)
+r30,link_port,signoff,a494786,-3.2,,-4.2,,0,4352.9,trial lp31: macro drivers and slot trees out; route 7713 s; SIGNOFF FAIL slack (setup -3.2 ps 12 endpoints macro wdata; hold -4.2 ps SS shift) clocks (clock slew 86 ps TT on 1317 pins) record (cell area)
+r30,router,cts,d9a7db1,,,,,,,trials t30-t34 tree stage only: u_port0 mean 745 -> 630 ps; root tree 654-715 ps; not routed
