@@ -45,9 +45,13 @@ row is no longer needed. The commits after r29 shorten the partition's
 clock tree and bypass the top's root chain (runs/r30_partition_tree.rst):
 in trials the partition's core registers moved from 316 to 354 ps behind
 its clock pin to 203 to 283 ps, and the partitions' means at the top's
-tree stage from 745 to 630 ps. No full build has run them yet, and a
-routed trial of the partition with the first of them missed hold by 2.3
-and 4.5 ps on four endpoints.
+tree stage from 745 to 630 ps. No full build has run them yet. The
+partition's routed trials gave SIGNOFF FAIL: lp30 on hold alone (2.3 and
+4.5 ps on four endpoints), lp31 on setup (3.2 ps at a macro's write data),
+hold (4.2 ps), clock slew (1,317 pins, from taking out the slot gates'
+small trees, which commit a91e881 keeps again) and the recorded cell area.
+HEAD's partition tree has not run routed; the partition's passing figures
+below are those of its tree before these commits.
 
 ## Targets and results
 
