@@ -94,7 +94,8 @@ trees: each ICGx4 then drove its 20 registers alone. Commit ``a91e881``
 keeps those trees again; the combination of HEAD (macro drivers with the
 slot trees) has not run routed. The record group compares the cell area
 with the figure recorded for the partition's last passing run, which a new
-tree changes.
+tree changes. The picture of lp31's routed partition is
+``runs/pictures/link_port_lp31.png``.
 
 The top's root (r28)
 --------------------
