@@ -351,31 +351,36 @@ check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.o
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks. A level's verdict is kept in its log. The
-# partition's sign-off runs beside the top's build, and the checks beside the
-# top's sign-off, which reads nothing that they write; each step's start is
-# stamped in build/signoff_times.txt. The workload trace for the power check
-# runs alone ahead of them, because its Verilator build of the routed top
-# takes over 8 GB a compile job and was killed for memory beside the top's
-# sign-off.
+# then the project's own checks. Every step runs even when one before it
+# failed, and each step's exit status is kept beside its log; the target
+# then exits non-zero unless both levels give SIGNOFF PASS and every check
+# passes (scripts/signoff_verdict.sh). The partition's sign-off runs beside
+# the top's build, and the checks beside the top's sign-off, which reads
+# nothing that they write; each step's start is stamped in
+# build/signoff_times.txt. The workload trace for the power check runs alone
+# ahead of them, because its Verilator build of the routed top takes over 8
+# GB a compile job and was killed for memory beside the top's sign-off.
 .PHONY: signoff
 signoff:
+	@mkdir -p $(B)
+	@rm -f $(B)/signoff_*.status $(B)/signoff_*.log $(B)/checks.log
 	@echo "start partition $$(date -u +%FT%TZ)" > $(B)/signoff_times.txt
-	$(MAKE) gds-link_port views-link_port
+	-$(MAKE) gds-link_port views-link_port; echo $$? > $(B)/signoff_build_link_port.status
 	@echo "start top, partition sign-off beside it $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
-	{ signoff run $(SIGNOFF_link_port) > $(B)/signoff_link_port.log 2>&1; \
+	-{ signoff run $(SIGNOFF_link_port) > $(B)/signoff_link_port.log 2>&1; echo $$? > $(B)/signoff_link_port.status; \
 	  echo "end partition sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
-	$(MAKE) gds-router; status=$$?; wait; exit $$status
+	$(MAKE) gds-router; echo $$? > $(B)/signoff_build_router.status; wait
 	@echo "start workload trace $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
-	-$(MAKE) $(activity_file) > $(B)/workload_activity_make.log 2>&1
+	-$(MAKE) $(activity_file) > $(B)/workload_activity_make.log 2>&1; echo $$? > $(B)/signoff_workload_trace.status
 	@echo "start top sign-off and checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
-	{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; \
+	-{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; echo $$? > $(B)/signoff_router.status; \
 	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
-	$(MAKE) -k checks > $(B)/checks.log 2>&1; \
+	$(MAKE) -k checks > $(B)/checks.log 2>&1; echo $$? > $(B)/signoff_checks.status; \
 	echo "end checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; wait
-	@grep -h "^SIGNOFF" $(B)/signoff_link_port.log $(B)/signoff_router.log
-	@grep -h "^Check" $(B)/checks.log
+	-@grep -h "^SIGNOFF" $(B)/signoff_link_port.log $(B)/signoff_router.log
+	-@grep -h "^Check" $(B)/checks.log
 	@cat $(B)/signoff_times.txt
+	@scripts/signoff_verdict.sh $(B)
 
 # CI
 # The main partition goes through placement with its checks, the top through

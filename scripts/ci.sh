@@ -37,6 +37,7 @@ sim_lane() {
   step unit_link tests/unit/link/run.sh
   step unit_switch tests/unit/switch/run.sh
   step case_band_cut tests/cases/band_cut.sh
+  step case_signoff_verdict tests/cases/signoff_verdict.sh
   step bench_router signoff run signoff/router.toml --only lock,design,bench --out build/ci/bench_router
   step bench_link_port signoff run signoff/link_port.toml --only lock,design,bench --out build/ci/bench_link_port
   step mutants_router signoff run signoff/router.toml --only mutants -j 4 --out build/ci/mutants_router
