@@ -165,6 +165,12 @@ The rules that the chip must keep:
   for the assertion of the core reset.
 * A reset pin must be held low for at least eight core cycles, so that the
   cfg side always sees a core reset.
+* ``phyN_rx_rst_n`` acts on the link's tx side only while ``core_clk`` runs,
+  because it reaches the tx side through the core side's reset round. Its
+  words turn to all-zero 3 rx edges, then 3 core edges and then 3 tx edges
+  after the pin falls, where ``phyN_tx_rst_n`` takes 4 tx edges (one more
+  for each synchronizer that resolves late). With ``core_clk`` stopped, the
+  link goes on sending good IDLE words with acks.
 * ``scan_mode`` must be low in functional use. It holds every synchronized
   reset inactive, whatever the pins do, and a domain whose pin is low is in
   reset again once ``scan_mode`` falls.
@@ -201,13 +207,17 @@ selects, at any time and under traffic:
    home agents and the AXI master follow without an action of their own.
    ``STATUS`` bit 4 reports the core at half rate.
 
-The muxes never give an output pulse shorter than 400 ps. A core that runs
-slower than its links fills their rx FIFOs, and the receivers then drop words
-without an ack until they are resent, so a switch costs throughput and loses
-no flit. The sign-off modes time every clock at full rate (``func_full``) or
-every clock at half rate (``func_half``). A core and a link at different
-rates are not a mode of their own. The gate-level simulation of the switch
-has not been run yet.
+The muxes never give an output pulse shorter than 400 ps. A half-rate core
+under full-rate links does not fill their rx FIFOs while the partners keep
+the credit rule. The FIFOs fill only while ``core_clk`` is stopped, and the
+receivers then drop words without an ack until they are resent, so a stop
+costs throughput and loses no flit. The sign-off modes time every clock at
+full rate (``func_full``) or every clock at half rate (``func_half``). A
+core and a link at different rates are not a mode of their own.
+
+The gate-level simulation of every mux switching under traffic passes on the
+routed netlists of run r27 with the SDF of SS (1,417 s) and of FF (1,366 s),
+and fails as it must when a tx mux's handshake is bypassed (703 s).
 
 Power
 -----
@@ -222,24 +232,17 @@ cell. The levels' drops add, so each level has half of it.
 =============  ========  ====================  ========================
 level          IR share  IR drop, worst rail   power at TT
 =============  ========  ====================  ========================
-``router``     1.5%      1.57% (VSS), miss     62.7 mW own cells, 325.0
-                                               mW with the partitions
+``router``     1.5%      0.689% (VSS)          44.3 mW own cells
 ``link_port``  1.5%      0.94% (VSS)           63.8 mW
 =============  ========  ====================  ========================
 
 The router's share covers its own grid from its pins to the partitions' pins
-and to its own cells. The partition's figures are its sign-off's (the
-rebuilt partition of r22, run r27) with the bench's workload activity. The
-router's come from the project's own check (``make check-power-ir``, run
-r27), since the sign-off command stops on the router's power table: each
-partition draws its own sign-off power, and every other net toggles 0.2
-times per core cycle, which is an assumption and not a measurement. The
-router's worst drop lies at the clock buffers of the crossbar and
-allocator cluster at the band's centre. The check now takes each pin's
-activity from the bench's workload run on the routed netlists of both
-levels over the bench's measure window, with the clock network at its
-clocks' rates, and the router's figures with that activity are still to be
-taken.
+and to its own cells. The partition's figures are its sign-off's (run r27)
+with the bench's workload activity. The router's come from the project's
+own check (``make check-power-ir``, run r28), since the sign-off command
+stops on the router's power table. Each partition draws its own sign-off
+power, and the router's own pins toggle as in the bench's workload run on
+the routed netlists of both levels over the bench's measure window.
 
 The IR analysis takes 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
 fakeregfile_64x64 and 0.5 mW for each fakeram7_64x28. That is 8.5 mW in each
@@ -305,23 +308,17 @@ Open items
 ----------
 
 The router is not signed off. The misses that stand open in the sign-off's
-pending list, from the routed router of run r27 (equal to r26) after its
-timing ECO:
+pending list, from the routed router of run r29 after its timing ECO:
 
-* Setup misses by 28.9 ps at SS on 7 endpoints (the allocator's answer
-  registers), hold by 18.7 ps at FF on 59 endpoints (home-agent buffer
-  outputs into the crossbar) and by 38.4 ps in ``scan_shift`` on 145
-  (5.5 ps at SS on 6).
-* ``core_clk`` skew is 386.8 ps and insertion 792.9 ps at SS against 100 ps
-  and 600 ps, the partitions' registers counted. ``cfg_clk`` insertion is
-  694.1 ps against 700 ps.
-* Data slew at SS is over 0.32 ns on 63 pins of the home-agent port logic.
-* Static IR drop reads 1.571% on VSS against the router's share of 1.5%
-  (the project's check, with an assumed activity).
-
-The rate-switch simulation passes on the netlists of r27 with the SDF of SS
-(1,417 s) and of FF (1,366 s), as it did on r26, and fails when a tx mux's
-handshake is bypassed (703 s).
+* Setup misses by 23.8 ps at SS on 6 endpoints (the allocator's answer
+  registers). Hold misses by 16.1 ps at FF in ``func_full`` on 9 endpoints
+  and by 41.0 ps at FF in ``scan_shift`` on 164 (the home agents' input
+  registers), 15.4 ps at TT and 1.0 ps at SS.
+* ``core_clk`` skew is 404.4 ps and insertion 808.5 ps at SS against 100 ps
+  and 600 ps, the partitions' registers counted.
+* Data slew at SS is over 0.32 ns on 25 pins of the home-agent port logic
+  (0.349 ns at worst).
+* Flat timing of both levels misses setup by 41.1 ps and hold by 49.5 ps.
 
 Measured on r24 and within their budgets: the PHY receive hold at FF
 (+9.6 ps) and the PHY transmit setup at SS (+20.6 ps), counted from the

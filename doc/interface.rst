@@ -139,7 +139,8 @@ replay slot to the allocator.
 The retry timer runs while words are outstanding. When ``RETRY_TIMEOUT``
 transmit cycles pass without ack progress, the transmitter resends every
 outstanding word from the oldest, in order, with its original seq, flit and
-credit. New words follow the replayed ones.
+credit. New words follow the replayed ones. The timer stands at zero
+during a replay and counts again from the replay's last word.
 
 Line rate needs a round trip below about 60 word times. The round trip counts
 the far end's receive pipeline, its rx-to-tx ack handshake and its transmit
@@ -212,8 +213,10 @@ are these.
 
 1. INIT. The end sends INIT words. Its rx FIFO and replay buffer are empty,
    its sequence numbers are 0, and the allocator grants nothing to its output
-   (``sw_link_up`` low). Sequenced words are dropped whole in every state but
-   RUN: no flit, no credit and no ack is taken from them.
+   (``sw_link_up`` low). A reset of the end's own link layer clears its record
+   of the partner epoch, so the first good INIT is taken whatever epoch it
+   carries. Sequenced words are dropped whole in every state but RUN: no
+   flit, no credit and no ack is taken from them.
 2. On a good INIT, the end records the partner's epoch. Its input closes each
    VC's open packet by appending a truncated tail (one of the
    ``TRUNC_SLOTS``), takes a snapshot of its input buffer occupancy per VC
@@ -339,7 +342,9 @@ the flits still in flight when it registers ready low (those granted in the
 six cycles before), and its counts restart at zero eight cycles after ready
 rises, when nothing is left in flight.
 ``haN_in_ready`` is low while the core is in reset and for the first cycles
-after, and no flit is taken while it is low.
+after, and no flit is taken while it is low. A home agent is reset with
+``core_rst_n``: it drops the flits that it holds and the credits that it
+owes.
 
 A home-agent input cannot stall, so a register access to its route table
 waits for a cycle with no lookup. While one waits, the input returns no
@@ -425,9 +430,10 @@ Every select may change under traffic, but must then hold its new value for
 at least 10 cycles of the slower input clock, because a switch takes up to 5
 of them. The muxes never give an output pulse shorter than 400 ps. If the
 selected clock stops, the output stops, and a switch away from it completes
-only when it runs again. A slow core after a switch fills the rx
-FIFO, and the receiver then drops words without ack until they are resent, so
-a switch costs throughput and loses no flit.
+only when it runs again. A half-rate core under a full-rate link does
+not fill the rx FIFO of a partner that keeps the credit rule. The FIFO fills
+only while ``core_clk`` is stopped, and the receiver then drops words without
+ack until they are resent, so a stop costs throughput and loses no flit.
 
 In scan mode (``scan_mode`` high) every clock root selects ``scan_clk`` and
 ``scan_en`` shifts the chains. ``scan_in`` and ``scan_out`` carry 68 chains
@@ -448,7 +454,11 @@ Resets
 Every reset port is active low and asynchronous at the pin. It is taken
 through a synchronizer in each domain that it resets, and both its assertion
 and its release are synchronized, so that every register of a domain enters
-and leaves reset on the same edge. A domain's clock must run for two cycles
+and leaves reset on the same edge. ``phyN_rx_rst_n`` is the exception. It is
+synchronized on ``phyN_rx_clk`` alone and reaches the link's tx side through
+the core side's reset round, so it acts on the tx side only while
+``core_clk`` runs. With ``core_clk`` stopped, a link whose rx pin is low
+stops taking words but goes on sending good IDLE words with acks. A domain's clock must run for two cycles
 for a reset to act, and three for the assertion of the core reset (see
 `AXI slave across resets`_). The tx clock mux has no reset and settles
 within ten cycles of ``phyN_tx_half_clk`` from any power-up state. Until it
@@ -479,6 +489,20 @@ reset                what it clears
                      Its input buffer, table and counters keep their contents.
                      Link N then runs link init with its partner.
 ===================  ========================================================
+
+A link's sides stop on these edges after its pins fall, counted as in the
+table of `AXI slave across resets`_. A row marked "then" counts from the
+event of the row above it. Each count is one larger when the first stage of
+a synchronizer resolves late.
+
+=========================  ==================================  =================  =====
+pin change                 event                               clock              edge
+=========================  ==================================  =================  =====
+``phyN_tx_rst_n`` falls    all-zero words on ``phyN_tx_word``  ``phyN_tx_clk``    4
+``phyN_rx_rst_n`` falls    rx side stops taking words          ``phyN_rx_clk``    3
+(then)                     core side starts the reset round    ``core_clk``       3
+(then)                     all-zero words on ``phyN_tx_word``  ``phyN_tx_clk``    3
+=========================  ==================================  =================  =====
 
 ``core_rst_n`` sets ``RESERVED`` to 4 and every ``META`` to 0. Route table
 entries have no reset and are undefined until written.
@@ -540,10 +564,11 @@ Registers
 The AXI4-Lite slave has 16-bit byte addresses and 32-bit data. It serves one
 access at a time and a pending write goes before a pending read. A ready rises
 on the first rising edge of ``cfg_clk`` at which the idle slave sees the
-valid, and the handshake follows one cfg cycle later. A write with
-``axi_wstrb`` other than 4'b1111 is answered SLVERR and changes nothing.
-Reads of unmapped addresses return 0 with OKAY, and writes to them or to
-read-only registers are ignored with OKAY.
+valid, and the handshake follows one cfg cycle later. The slave is idle
+from the edge that takes the response handshake. Address bits 1:0 are
+ignored. A write with ``axi_wstrb`` other than 4'b1111 is answered SLVERR at
+any address and changes nothing. Reads of unmapped addresses return 0 with
+OKAY, and writes to them or to read-only registers are ignored with OKAY.
 
 ===========  ==============  ====  ==========================================
 address      name            type  contents
@@ -567,6 +592,7 @@ offset       name            type  contents
                                    output 0 to 5
 0x200        CRC_ERRORS      RO    words dropped for a bad CRC
 0x204        SEQ_ERRORS      RO    good sequenced words dropped out of order
+                                   in RUN
 0x208        FIFO_DROPS      RO    good words dropped for a full rx FIFO
 0x20C        REPLAYS         RO    retry timer expiries
 0x210        BAD_DIR         RO    headers with a direction outside 1 to 6
@@ -574,7 +600,7 @@ offset       name            type  contents
 0x300-0x30C  HIST[0..3]      RO    cycles with input buffer occupancy in
                                    each quarter of ``IB_SLOTS`` (0-23,
                                    24-47, 48-71 and 72 or more at 96)
-0x310        HIST_CLEAR      WO    any write clears HIST[0..3]
+0x310        HIST_CLEAR      WO    any write clears HIST[0..3], reads 0
 ===========  ==============  ====  ==========================================
 
 Error counters are 16 bits wide in bits 15:0 and wrap. ``core_rst_n``
@@ -609,7 +635,7 @@ Where requests meet
   The new reserve applies from w + 3. The pool is closed from w + 2 to
   w + 7 while its sum is built again, so only reserve credits are granted
   then. Every output's total stays within the receiver's slots (see
-  `Credits`_).
+  `Credits`_). A write of the value that it holds changes nothing.
 * A write of ``HIST_CLEAR`` in a cycle that would count: the bins are zero
   after the write.
 * An AXI write and read pending together: the write goes first.

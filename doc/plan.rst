@@ -304,9 +304,11 @@ window plus the flits that wait to be sent. The retry timeout of 160 transmit
 cycles is five times the ack loop.
 
 The rx FIFO of 64 flits is written at most once per word and read once per
-core cycle. It fills only when the core runs slower than the link, for example
-at half rate with a full-rate link after a rate switch. Words that meet a
-full FIFO are dropped and resent.
+core cycle. A partner may have at most ``CREDIT_SLOTS`` (92) flits
+uncredited, so even a half-rate core under a full-rate link, with one word
+per ns in and one read per 1.67 ns out, holds at most about 37 of them (92
+less the 55 read while they arrive). The FIFO fills only while the core
+clock is stopped. Words that meet a full FIFO are dropped and resent.
 
 Clocking
 --------
