@@ -163,7 +163,8 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the unit benches, the band cut check's two cases,
+It runs the unit benches, the band cut check's two cases, the sign-off
+verdict's cases,
 `signoff run --only lock,design,bench` on both levels, the mutants on `router`, the flow through placement of `link_port`
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
@@ -177,7 +178,10 @@ Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `check-floorplan-LEVEL`, `check-final-LEVEL`, `final-timing-LEVEL`,
 `early-LEVEL` and `signoff-LEVEL`. `make checks` runs the project's own
 checks on the final databases and `make signoff` builds both levels to GDS
-and runs the sign-off command and the checks (hours, outside CI).
+and runs the sign-off command and the checks (hours, outside CI). Each of its
+steps runs even when one before it failed, and it exits non-zero unless both
+levels give SIGNOFF PASS and every check passes (`scripts/signoff_verdict.sh`,
+with its cases in `tests/cases/signoff_verdict.sh`).
 `make check-power-ir` first traces the bench's `workload` run on the routed
 netlists of both levels over its measure window into
 `build/router/workload.vcd` (`scripts/workload_activity.sh`). With the
