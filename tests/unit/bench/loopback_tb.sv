@@ -59,13 +59,23 @@ module loopback_tb;
   flit_t              out_flit[2] = '{default: '0};
   logic [NUM_VCS-1:0] out_credit[2];
   logic               out_ready[2];
+  int                 ready_age[2] = '{default: 0};   // cycles that out_ready has been high
+
+  // A receiver's ready reaches the sender only after QUIET_CYCLES, because the router sends
+  // nothing to an agent in the first eight cycles after its ready rises. With the stage's own
+  // cycle, the first flit then lands in the ninth cycle.
+  localparam int QUIET_CYCLES = 8;
 
   always @(posedge core_clk)
     for (int a = 0; a < 2; a++) begin
       out_valid[1 - a] <= in_valid[a];
       out_flit[1 - a] <= in_flit[a];
       in_credit[a] <= out_credit[1 - a];
-      in_ready[a] <= out_ready[1 - a];
+      in_ready[a] <= out_ready[1 - a] && ready_age[1 - a] >= QUIET_CYCLES - 1;
+      if (!out_ready[a])
+        ready_age[a] <= 0;
+      else if (ready_age[a] < QUIET_CYCLES)
+        ready_age[a] <= ready_age[a] + 1;
     end
 
   for (genvar a = 0; a < 2; a++) begin : agent
@@ -193,6 +203,7 @@ module loopback_tb;
       layers[p].peer_may_corrupt = 1'b1;
       layers[p].peer_may_lie = 1'b1;
       layers[p].router_released(0.0);
+      layers[p].router_started = 1'b1;
     end
     #(5.0);
     rst_n = 1'b1;
