@@ -189,12 +189,15 @@ Link init
 ~~~~~~~~~
 
 An end enters link init after a reset of any of its link domains (see
-`Resets`_) and when it receives a good INIT word in RUN that carries a new
-partner epoch, which means that the partner was reset. In the second case the
-end resets its own link layer in the same way, so both ends run the same
+`Resets`_), when it receives a good INIT word in RUN that carries a new
+partner epoch, and when it receives a good word after an all-zero word in
+DONE_ACK or RUN. The last two mean that the partner was reset, and the end
+then resets its own link layer in the same way, so both ends run the same
 sequence.
 
-Each end keeps an 8-bit epoch that counts its own link-layer resets. INIT,
+Each end keeps an 8-bit epoch that counts its own link-layer resets. It
+steps once for each reset, and the reset that a domain takes when
+``scan_mode`` falls (see `Clocks`_) counts as a reset of its own. INIT,
 DONE and DONE_ACK words carry the sender's epoch, and DONE and DONE_ACK also
 echo the partner epoch that they answer. The flit field of an init word
 holds these fields, and its other bits are zero.
@@ -221,8 +224,10 @@ are these.
    VC's open packet by appending a truncated tail (one of the
    ``TRUNC_SLOTS``), takes a snapshot of its input buffer occupancy per VC
    (truncated tails included) and clears its owed credits. From then on it
-   sends DONE words that carry the snapshot. A DONE or DONE_ACK whose echo
-   equals the end's own epoch does the same, and step 3 at once.
+   sends DONE words that carry the snapshot. A DONE whose echo equals the
+   end's own epoch does the same, and step 3 at once. A DONE_ACK is ignored
+   in INIT, because it answers a snapshot that the end has not sent since
+   its reset.
 3. On a current DONE or DONE_ACK, the end passes the partner's snapshot to
    the allocator, which loads ``used[v]`` for that output from it and sets
    the output's replay space to ``REPLAY_SLOTS``. It then sends DONE_ACK
@@ -237,9 +242,26 @@ that the partner was reset again. The end records the new epoch, drops any
 load of step 3 and goes back to sending DONE words, keeping its own snapshot
 and owed credits. The 8-bit epoch is assumed not to wrap while a word of an
 old epoch is still on the link, which would take 256 resets of one end with
-every INIT lost.
+every INIT lost. A link is also assumed to deliver an all-zero word only
+from a partner whose link layer is in reset, and to deliver at least one of
+the all-zero words of every such reset.
 An INIT that repeats the recorded epoch is ignored in every state. In RUN a
 DONE or DONE_ACK is used only for its ack.
+
+An all-zero word shows that the partner's link layer is in reset, and it
+is counted as a CRC error. In every state it clears the end's record of the
+partner epoch, so the next good INIT is taken whatever epoch it carries, the
+one recorded before included. In DONE_ACK and RUN the end has loaded a
+snapshot that may belong to the partner's old session. It then takes no
+further word, and the next good word resets its own link layer. This
+matters when the partner powers up with the epoch that it had before. Old
+DONE words and sequenced words of the end then still answer that epoch, so
+the partner can load an old snapshot and enter RUN on them. The end's reset
+steps its epoch, and the partner drops such a load or session when the
+end's all-zero words or new epoch reach it. Until then the partner can
+accept the end's old words as in RUN, each once and in order. The resets do
+not repeat, because the partner answers the end's new epoch only after the
+end's all-zero words have reached it.
 
 The epoch has no reset value, because a value that repeated after two core
 resets in a row would make the partner ignore the INIT and the link would
@@ -281,9 +303,12 @@ other request is refused.
 
 A refused input VC asks again exactly four cycles later, so it could miss
 every cycle in which the output VC that it needs is free. So when a header is
-refused in its current epoch, for any reason, and no other input holds a
-reservation of its output VC, the header's input reserves that output VC (the
-oldest of several refused headers, ties round robin). While an output VC is
+refused in its current epoch, for any reason, the header's input reserves
+that output VC (the oldest of several refused headers, ties round robin)
+unless another input holds the reservation with a header at least as old.
+The reservation keeps the age of its holder's last refused request, so an
+older refused header takes it over and the oldest waiting header holds it
+from its first refusal as the oldest. While an output VC is
 reserved, headers of other inputs are not eligible for it, and the
 reservation ends when the reserving input's header is granted. A packet that
 owns the output VC goes on to its tail.
@@ -622,7 +647,9 @@ Where requests meet
 * Two requests for one output in one cycle: the larger age wins, ties round
   robin. Requests for different outputs never interfere.
 * Several headers refused on one output VC in one cycle: the oldest reserves
-  it, ties round robin.
+  it, ties round robin. A refused header takes over a reservation held by
+  another input only when its age is larger than the age kept with it,
+  also in the cycle in which the holder's header is granted.
 * A request of a VC in the cycle in which that VC's refusal is seen: it still
   carries the old epoch and is refused, so the VC's next request comes four
   cycles after the refused one.

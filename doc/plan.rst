@@ -434,12 +434,16 @@ outside CI, and each check must finish within five minutes on four threads.
 Link protocol (``model/link.m``)
    Two ends, words lost or corrupted in both directions, sequence wrap,
    credits under the shared-pool rule with truncation slots, resets of
-   either end at any time, and link init with epochs and snapshots. It
-   checks buffer overflow, exact credit conservation, duplicate, lost and
-   reordered flits, whole or truncated packets, the ack window, eight cover
-   points, and that the link returns to RUN with window room and a credit
-   once resets stop. The last run explored 4.36 million states in 182 s
-   with no error. It found these faults, each fixed in the specification:
+   either end at any time, power-ups that keep the old epoch in any state,
+   the zero word that a reset end sends, and link init with epochs and
+   snapshots. It checks buffer overflow, exact credit conservation,
+   duplicate, lost and reordered flits, whole or truncated packets, the ack
+   window, thirteen cover points, and that the link returns to RUN with
+   window room and a credit once resets stop. The last run explored 5.91
+   million states in 280 s with no error and every cover hit, of which the
+   liveness proof took about 205 s on a loaded machine, so the check is
+   close to its budget. It found these faults, each fixed in the
+   specification:
 
    * Without epochs, a DONE sent before a reset completed a later init at
      the other end, which loaded an old snapshot and took an old word for
@@ -453,6 +457,19 @@ Link protocol (``model/link.m``)
      twice answered with a DONE of its new epoch before its INIT arrived, and
      both ends waited for ever. Any init word with a new epoch now sends the
      end back to DONE.
+   * An end that powered up with the epoch that its partner in RUN had
+     recorded was ignored for ever, and the link stayed down (a 52-step
+     trace). A zero word now clears the record, so the next INIT is taken.
+   * An end that powered up with its old epoch while the partner was still
+     in DONE_ACK took the partner's old DONE_ACK as current and loaded an
+     old snapshot. The partner entered RUN on a flit sent before the
+     power-up, so both ends ran in different sessions (a 13-step trace). A
+     DONE_ACK is now ignored in INIT, and an end in DONE_ACK or RUN resets
+     at the first good word after a zero word, so its new epoch makes the
+     partner drop what it took from old words. With the reset in RUN alone,
+     two power-ups that both kept their epochs left stale counts (21
+     steps), and without the DONE_ACK rule they overflowed the input buffer
+     (36 steps).
 
    Removing the truncation slots, the truncated tails in the snapshot, the
    clearing of owed credits at the snapshot or the echo check each fails at
@@ -463,20 +480,32 @@ Link protocol (``model/link.m``)
    packets only), more than two resets per run, four VCs, timing, clock
    crossings, replay space and the allocator. Sequence numbers are 2 bits
    with a window of 3, and the channel and rx FIFO hold one word each. A
-   channel of depth 2 (8.7 million states, 457 s) and three resets (7.7
-   million, 400 s) also passed, outside the five-minute budget of ``make
-   model``.
+   reset end sends one zero word, which is never lost, so an INIT with a
+   new epoch never reaches an end in RUN and that path of the RTL is not
+   exercised. Before the zero word was added, a channel of depth 2 (8.7
+   million states, 457 s) and three resets (7.7 million, 400 s) also
+   passed, outside the five-minute budget of ``make model``.
+
+   An end that kept its epoch can run in RUN on the partner's old words
+   until the partner's zero word and next word reach it. In that window
+   the model lets it take acks of flits that the partner never accepted,
+   and a credit that would take a count below zero is dropped (the RTL
+   counter wraps until the end resets). Credit conservation and the ack
+   window are checked only outside that window, and the checks on flits
+   and buffers hold throughout.
 
 Request and grant pipeline (``model/pipeline.m``)
    Two inputs, one output, two VCs and three slots per input, cycle by
    cycle, with the free list, next pointers, request pointers, speculative
-   requests, epochs, in-order grants, output-VC ownership, reservations,
-   credits and ageing. It checks that a granted flit is the head of its VC,
+   requests, epochs, in-order grants, output-VC ownership, reservations
+   with their kept ages, credits and ageing. It checks that a granted flit
+   is the head of its VC,
    order per input VC, one flit per output per cycle, packets never
    interleaving on an output VC, slot accounting, credit range, a bound of 13
    grantable cycles on the wait of a header, and that the buffers drain
-   within 64 cycles once only tails are sent. The last run explored 2.94
-   million states in 100 s with no error. It found three faults:
+   within 64 cycles once only tails are sent. The last run explored 5.76
+   million states in 171 s with no error. It found the first three of these
+   faults, and the fourth was found at the router's ports:
 
    * A refused header starved. A refused VC asks again exactly four cycles
      later, and another input whose one-flit packets took the output VC's
@@ -489,6 +518,13 @@ Request and grant pipeline (``model/pipeline.m``)
    * With a reserved share of 0, two inputs filled the pool with flits of
      VCs whose packets own output VCs and wait for tails that cannot enter.
      ``RESERVED`` is therefore at least 1, and a write of 0 sets 1.
+   * A reservation passed between two inputs while a third header starved.
+     A header refused in the cycle in which the holder was granted took the
+     reservation at once, so two home agents whose refusals fell on those
+     cycles handed it to each other every four cycles, and a link header
+     that asked two cycles off them never found it free. The reservation
+     now keeps the age of its holder's last refused request, and only a
+     strictly older refused header takes it over, also in that cycle.
 
    With the plan's append rule removed, the model orphans a slot within
    1,494 states, which confirms the rule of design review finding O4.
@@ -503,7 +539,21 @@ Request and grant pipeline (``model/pipeline.m``)
    credits adds no behaviour that it does not already explore, and the model
    was not changed for it.
 
-Each counterexample is a directed case of the top-level testbench: the
-``reset_rx`` and ``reset_tx`` runs reset one end with words in flight and
-stale acks, and the ``age`` run holds a header against a stream from another
-input.
+   The hand-off needs a third input, which the model leaves out. With three
+   inputs the search had not finished after 10 minutes and 12.9 million
+   states. Its wait bound would not catch the fault either, because it
+   counts only cycles in which the header could be granted, and a header
+   kept out by another input's reservation never can. The allocator's unit
+   testbenches cover the case instead. One repeats the hand-off at the
+   allocator's ports and bounds the link header's wait at 40 cycles, and
+   another checks the reservation and its kept age against a reference
+   model under random traffic.
+
+Each counterexample is a directed case of a testbench. In the top-level
+testbench the ``reset_rx`` and ``reset_tx`` runs reset one end with words in
+flight and stale acks, the ``age`` run holds a header against a stream from
+another input and then a link header against two home agents that stream
+to its output VC, ``reset_rx`` ends with partners that power up with the
+epoch that the router recorded, and ``reset_cfg`` brings every link up again
+after scan mode. The link pair's unit testbench powers one end up with its old
+epoch while the other is still in DONE_ACK.

@@ -11,6 +11,9 @@ const
   RESET_BUDGET: 2;
   LIVE_FLITS: 4;                                        -- scoreboard ids per VC
   EPOCHS: 4 + 4 * CHANNEL_DEPTH + 1;                    -- every epoch in use, plus a free one
+  CLEAR_RECORD: true;                                   -- a zero word clears the partner epoch on record
+  REPEAT_ANY_TIME: true;                                -- a power-up may keep its epoch in any state
+  ZERO_RESETS_LOADED: true;                             -- a zero word resets an end in DONE_ACK or RUN
 
 -- LEFT OUT
 -- These cuts keep the run under five minutes on four threads:
@@ -25,7 +28,12 @@ const
 --    the timeout is longer than the round trip.
 --  * A credit-only word is sent only when no word is outstanding, and owed
 --    credits go out lowest VC first.
---  * Epochs never wrap (see EPOCHS).
+--  * Epochs never wrap (see EPOCHS). A power-up may keep its epoch at any
+--    time, since the counter has no reset value.
+--  * The pair is checked for credits and the ack window only when neither
+--    end is in a doomed session (see Doomed).
+--  * A reset end sends one zero word, which is never lost. It stands for
+--    the run of zero words sent during a reset, of which one gets through.
 
 type
   Side: enum {A, B};
@@ -38,7 +46,7 @@ type
   EpochMap: array[Epoch] of Epoch;
   Snapshot: array[Vc] of Slots;
   LinkState: enum {INIT, DONE, DONE_ACK, RUN};
-  WordKind: enum {IDLE_WORD, INIT_WORD, DONE_WORD, DONE_ACK_WORD, SEQ_WORD};
+  WordKind: enum {IDLE_WORD, INIT_WORD, DONE_WORD, DONE_ACK_WORD, SEQ_WORD, ZERO_WORD};
 
   Flit: record
     vc: Vc;
@@ -81,6 +89,9 @@ type
     state: LinkState;
     epoch: Epoch;
     partner_epoch: Epoch;
+    recorded: boolean;   -- partner_epoch is on record
+    zero_due: boolean;   -- reset, and its zero word not sent yet
+    reset_due: boolean;  -- a zero word came after a load
     snapshot: Snapshot;
 
     next_seq: Seq;
@@ -161,6 +172,14 @@ end;
 function IsControl(k: WordKind): boolean;
 begin
   return k = INIT_WORD | k = DONE_WORD | k = DONE_ACK_WORD;
+end;
+
+function SamePartner(e: Side; r: Epoch): boolean;
+begin
+  if !port[e].recorded then
+    return false;
+  endif;
+  return r = port[e].partner_epoch;
 end;
 
 -- SCOREBOARD
@@ -279,19 +298,9 @@ begin
   endfor;
 end;
 
-function EpochInUse(r: Epoch): boolean;
+function EpochOnLink(r: Epoch): boolean;
 begin
   for e: Side do
-    if !isundefined(port[e].epoch) then
-      if port[e].epoch = r then
-        return true;
-      endif;
-    endif;
-    if !isundefined(port[e].partner_epoch) then
-      if port[e].partner_epoch = r then
-        return true;
-      endif;
-    endif;
     for i := 0 to CHANNEL_DEPTH - 1 do
       if i < channel[e].count then
         if IsControl(channel[e].words[i].kind) then
@@ -310,6 +319,26 @@ begin
   return false;
 end;
 
+function EpochInUse(r: Epoch): boolean;
+begin
+  if EpochOnLink(r) then
+    return true;
+  endif;
+  for e: Side do
+    if !isundefined(port[e].epoch) then
+      if port[e].epoch = r then
+        return true;
+      endif;
+    endif;
+    if !isundefined(port[e].partner_epoch) then
+      if port[e].partner_epoch = r then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function FreshEpoch(): Epoch;
 begin
   for r: Epoch do
@@ -319,12 +348,6 @@ begin
   endfor;
   error "no free epoch";
   return 0;
-end;
-
-procedure Tidy();
-begin
-  Settle();
-  Relabel();
 end;
 
 -- CHANNEL
@@ -345,6 +368,62 @@ begin
   endfor;
   undefine channel[e].words[CHANNEL_DEPTH - 1];
   channel[e].count := channel[e].count - 1;
+end;
+
+function ZeroToward(e: Side): boolean;
+var p: Side;
+begin
+  p := Partner(e);
+  if port[p].zero_due then
+    return true;
+  endif;
+  for i := 0 to CHANNEL_DEPTH - 1 do
+    if i < channel[p].count then
+      if channel[p].words[i].kind = ZERO_WORD then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- An end that powers up with its old epoch can take the partner's old
+-- answers and reach RUN before its zero word has reset the partner. Such
+-- a session is doomed, because the end in RUN resets after the partner's
+-- own zero word. Until then it can take old credits and acks.
+function Resetting(e: Side): boolean;
+begin
+  if port[e].state != RUN & port[e].state != DONE_ACK then
+    return false;
+  endif;
+  return port[e].reset_due | ZeroToward(e);
+end;
+
+function Doomed(e: Side): boolean;
+begin
+  return port[e].state = RUN & (Resetting(e) | Resetting(Partner(e)));
+end;
+
+-- A reset end sends its zero word as soon as its channel has room, since
+-- the word leaves during the reset itself.
+procedure SendZero();
+var w: Word;
+begin
+  for e: Side do
+    if port[e].zero_due & channel[e].count < CHANNEL_DEPTH then
+      undefine w;
+      w.kind := ZERO_WORD;
+      Send(e, w);
+      port[e].zero_due := false;
+    endif;
+  endfor;
+end;
+
+procedure Tidy();
+begin
+  SendZero();
+  Settle();
+  Relabel();
 end;
 
 procedure SendControl(e: Side; k: WordKind);
@@ -405,6 +484,9 @@ begin
   undefine port[e].epoch;
   port[e].epoch := FreshEpoch();
   undefine port[e].partner_epoch;
+  port[e].recorded := false;
+  port[e].zero_due := true;
+  port[e].reset_due := false;
   undefine port[e].snapshot;
   undefine port[e].next_seq;
   undefine port[e].oldest;
@@ -461,11 +543,12 @@ begin
   endif;
   p := Partner(e);
   if port[p].state = RUN then
-    assert Distance(port[e].oldest, a) <= Distance(port[e].oldest, port[p].expected) "ack beyond what the partner received";
+    assert Distance(port[e].oldest, a) <= Distance(port[e].oldest, port[p].expected) | Doomed(e)
+      "ack beyond what the partner received";
   endif;
   while port[e].oldest != a do
     if port[e].replay[port[e].oldest].has_flit then
-      assert port[e].replay[port[e].oldest].flit.id = -1 "ack releases a flit the partner never accepted";
+      assert port[e].replay[port[e].oldest].flit.id = -1 | Doomed(e) "ack releases a flit the partner never accepted";
     endif;
     undefine port[e].replay[port[e].oldest];
     if port[e].resend = port[e].oldest then
@@ -497,13 +580,19 @@ begin
     port[e].fifo_count := port[e].fifo_count + 1;
   endif;
   if w.body.has_credit then
-    assert port[e].used[w.body.credit_vc] > 0 "credit count underflow";
-    port[e].used[w.body.credit_vc] := port[e].used[w.body.credit_vc] - 1;
+    if port[e].used[w.body.credit_vc] = 0 then
+      assert Doomed(e) "credit count underflow";
+      cover "old credit taken in a doomed session" true;
+    else
+      port[e].used[w.body.credit_vc] := port[e].used[w.body.credit_vc] - 1;
+    endif;
   endif;
 end;
 
 -- An init word is current when it echoes this end's own epoch and carries
--- the partner epoch on record. In DONE and DONE_ACK an init word of any kind
+-- the partner epoch on record. A DONE_ACK that echoes it in INIT is left
+-- over from before a power-up that kept the epoch, so it is ignored. In
+-- DONE and DONE_ACK an init word of any kind
 -- with a new partner epoch means that the partner was reset again, so the
 -- end records it, drops any loaded counts and goes back to DONE. Taking the
 -- new epoch from INIT alone deadlocks when a reset partner leaves INIT on an
@@ -516,18 +605,20 @@ begin
 
   switch port[e].state
   case RUN:
-    if w.kind = INIT_WORD & w.epoch != port[e].partner_epoch then
+    if w.kind = INIT_WORD & !SamePartner(e, w.epoch) then
       LinkReset(e);
       port[e].partner_epoch := w.epoch;
+      port[e].recorded := true;
       TakeSnapshot(e);
     elsif w.kind != INIT_WORD then
       TakeAck(e, w.ack);
     endif;
 
   case INIT:
-    if w.kind = INIT_WORD | echoed then
-      assert !(echoed & w.kind = DONE_ACK_WORD) "DONE_ACK for a snapshot that was never sent";
+    cover "old DONE_ACK ignored in INIT" echoed & w.kind = DONE_ACK_WORD;
+    if w.kind = INIT_WORD | echoed & w.kind = DONE_WORD then
       port[e].partner_epoch := w.epoch;
+      port[e].recorded := true;
       TakeSnapshot(e);
       if echoed then
         Load(e, w.snapshot);
@@ -535,9 +626,10 @@ begin
     endif;
 
   else
-    if w.epoch != port[e].partner_epoch then
-      cover "partner reset during link init" port[e].state = DONE_ACK;
+    if !SamePartner(e, w.epoch) then
+      cover "partner reset during link init" true;
       port[e].partner_epoch := w.epoch;
+      port[e].recorded := true;
       port[e].state := DONE;
       undefine port[e].used;
     endif;
@@ -554,6 +646,26 @@ end;
 
 procedure Receive(e: Side; w: Word);
 begin
+  if w.kind = ZERO_WORD then
+    if ZERO_RESETS_LOADED & (port[e].state = RUN | port[e].state = DONE_ACK) then
+      cover "zero word in RUN" port[e].state = RUN;
+      cover "zero word in DONE_ACK" port[e].state = DONE_ACK;
+      port[e].reset_due := true;
+    endif;
+    if CLEAR_RECORD then
+      cover "record cleared" port[e].recorded;
+      port[e].recorded := false;
+    endif;
+    return;
+  endif;
+
+  -- A loaded end may hold a session that the partner left before its
+  -- power-up, so it resets and takes a new epoch at the partner's first
+  -- word after the zero word.
+  if port[e].reset_due then
+    LinkReset(e);
+    return;
+  endif;
   if IsControl(w.kind) then
     Control(e, w);
     return;
@@ -581,6 +693,7 @@ begin
   for e: Side do
     port[e].fifo_count := 0;
     LinkReset(e);
+    port[e].zero_due := false;
     for v: Vc do
       port[e].count[v] := 0;
       port[e].open[v] := false;
@@ -607,8 +720,23 @@ ruleset e: Side do
     Tidy();
   end;
 
+  -- The epoch counter has no reset value, so a power-up may keep the epoch
+  -- that it had, beside the fresh one of the rule above.
+  rule "power-up with the same epoch"
+    resets_left > 0
+    & (REPEAT_ANY_TIME | port[Partner(e)].state = RUN & !EpochOnLink(port[e].epoch))
+  ==>
+  var old: Epoch;
+  begin
+    resets_left := resets_left - 1;
+    old := port[e].epoch;
+    LinkReset(e);
+    port[e].epoch := old;
+    Tidy();
+  end;
+
   rule "send control word"
-    port[e].state != RUN & channel[e].count < CHANNEL_DEPTH
+    port[e].state != RUN & !port[e].zero_due & channel[e].count < CHANNEL_DEPTH
   ==>
   begin
     switch port[e].state
@@ -707,7 +835,7 @@ ruleset e: Side do
   endruleset;
 
   rule "lose word"
-    channel[e].count > 0
+    channel[e].count > 0 & channel[e].words[0].kind != ZERO_WORD
   ==>
   begin
     Pop(e);
@@ -813,8 +941,13 @@ begin
   return port[e].used = due;
 end;
 
+function OneSession(): boolean;
+begin
+  return port[A].state = RUN & port[B].state = RUN & !Doomed(A) & !Doomed(B);
+end;
+
 invariant "partner's expected seq lies in the window"
-  port[A].state = RUN & port[B].state = RUN ->
+  OneSession() ->
     Distance(port[A].oldest, port[B].expected) <= Distance(port[A].oldest, port[A].next_seq)
     & Distance(port[B].oldest, port[A].expected) <= Distance(port[B].oldest, port[B].next_seq);
 
@@ -836,7 +969,7 @@ invariant "credit counts fit the input buffer"
 -- Flits and credits on their way count once: unaccepted flits in the
 -- sender's replay store, unaccepted credits in the partner's.
 invariant "credits conserved"
-  port[A].state = RUN & port[B].state = RUN -> Conserved(A, B) & Conserved(B, A);
+  OneSession() -> Conserved(A, B) & Conserved(B, A);
 
 liveness "link returns to RUN and can take a new flit"
   port[A].state = RUN & port[B].state = RUN

@@ -1,9 +1,12 @@
 -- SIZE
 -- Two inputs with two VCs and three slots each, at the smallest credit and
--- age counts. Exhaustive checking of this takes about two minutes on four
--- threads (2.9 million states), so the model leaves out:
+-- age counts. Exhaustive checking of this takes about three minutes on four
+-- threads (5.8 million states), so the model leaves out:
 -- * the second output (with OUTPUTS: 2 the check was stopped after 25
 --   minutes and 37 million states, with no error),
+-- * a third input, which a reservation handed between two inputs past a
+--   third needs (with three inputs the check had not finished after 10
+--   minutes and 12.9 million states),
 -- * more than FLITS flits in the two input buffers together, so both
 --   buffers are never full and the reserved share of each VC is not put
 --   to the test,
@@ -99,6 +102,7 @@ type
     answer: array [Input] of Answer;   -- grant register
     owner: array [Output] of array [Vc] of Owner;
     reserved: array [Output] of array [Vc] of Owner;
+    kept: array [Output] of array [Vc] of Age;     -- age kept with a reservation
     credit: array [Output] of array [Vc] of Credit;
     blocked: array [Input] of array [Vc] of boolean;
     blocked_epoch: array [Input] of array [Vc] of boolean;
@@ -361,6 +365,7 @@ procedure swap_outputs();
 var
   row_owner: array [Vc] of Owner;
   row_reserved: array [Vc] of Owner;
+  row_kept: array [Vc] of Age;
   row_credit: array [Vc] of Credit;
   row_sending: array [Vc] of Owner;
   row_turn: Input;
@@ -382,16 +387,19 @@ begin
   end;
   row_owner := allocator.owner[0];
   row_reserved := allocator.reserved[0];
+  row_kept := allocator.kept[0];
   row_credit := allocator.credit[0];
   row_sending := sending[0];
   row_turn := allocator.turn[0];
   allocator.owner[0] := allocator.owner[OUTPUTS - 1];
   allocator.reserved[0] := allocator.reserved[OUTPUTS - 1];
+  allocator.kept[0] := allocator.kept[OUTPUTS - 1];
   allocator.credit[0] := allocator.credit[OUTPUTS - 1];
   sending[0] := sending[OUTPUTS - 1];
   allocator.turn[0] := allocator.turn[OUTPUTS - 1];
   allocator.owner[OUTPUTS - 1] := row_owner;
   allocator.reserved[OUTPUTS - 1] := row_reserved;
+  allocator.kept[OUTPUTS - 1] := row_kept;
   allocator.credit[OUTPUTS - 1] := row_credit;
   sending[OUTPUTS - 1] := row_sending;
   allocator.turn[OUTPUTS - 1] := row_turn;
@@ -482,10 +490,13 @@ begin
 
   -- RESERVATION
   -- A header refused in its current epoch reserves its output VC, whatever
-  -- the reason, unless another input holds the reservation after this
-  -- cycle's grants. A refused VC asks again only every four cycles and could
+  -- the reason, unless another input holds the reservation with a header at
+  -- least as old. A refused VC asks again only every four cycles and could
   -- otherwise miss every cycle in which the output VC is free. The oldest of
-  -- several refused headers takes it.
+  -- several refused headers takes it. The reservation keeps the age of its
+  -- holder's last refused request, and only a strictly older refused header
+  -- of another input takes it over, also in the cycle in which the holder
+  -- is granted.
   for o: Output do
     for w: Vc do
       candidate := NOBODY;
@@ -499,11 +510,24 @@ begin
             elsif beats(i, candidate, o) then
               candidate := i;
             end;
+            if i = allocator.reserved[o][w] then
+              new_allocator.kept[o][w] := r.age;
+            end;
           end;
         end;
       end;
+      if candidate != NOBODY then
+        if allocator.reserved[o][w] = NOBODY then
+          new_allocator.reserved[o][w] := candidate;
+          new_allocator.kept[o][w] := buffer[candidate].request.age;
+        elsif candidate != allocator.reserved[o][w]
+              & buffer[candidate].request.age > new_allocator.kept[o][w] then
+          new_allocator.reserved[o][w] := candidate;
+          new_allocator.kept[o][w] := buffer[candidate].request.age;
+        end;
+      end;
       if new_allocator.reserved[o][w] = NOBODY then
-        new_allocator.reserved[o][w] := candidate;
+        undefine new_allocator.kept[o][w];
       end;
     end;
   end;

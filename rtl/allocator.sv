@@ -73,6 +73,9 @@ module allocator
   logic [NUM_PORTS-1:0]            answer_tail_q;
   logic [NUM_PORTS-1:0]            answer_candidate_q;
   logic [NUM_PORTS-1:0]            answer_rival_q [NUM_PORTS];
+  logic [7:0]                      answer_age_q [NUM_PORTS];
+  logic [NUM_PORTS-1:0]            answer_over_kept_q [NUM_PORTS];
+  logic [NUM_PORTS-1:0]            answer_over_renewed_q [NUM_PORTS];
 
   // STATE, one cycle behind the grant register
   logic [NUM_VCS-1:0]              owned_q [NUM_PORTS];
@@ -130,10 +133,18 @@ module allocator
   // RESERVATIONS
   logic [NUM_VCS-1:0]              reserved_q [NUM_PORTS];
   logic [IN_W-1:0]                 reserver_q [NUM_PORTS][NUM_VCS];
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][7:0] refused_age_q;       // per input VC, packed like the returns
+  logic [7:0]                      refused_age [NUM_PORTS][NUM_VCS];
+  logic [7:0]                      kept_age [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0]            over_kept [NUM_PORTS];
+  logic [NUM_PORTS-1:0]            over_renewed [NUM_PORTS];
+  logic [NUM_PORTS-1:0]            beyond [NUM_PORTS];         // older than the other input's kept age
   logic [NUM_PORTS-1:0]            best_refused;
   logic [NUM_PORTS-1:0]            claim [NUM_PORTS][NUM_VCS];
+  logic [NUM_PORTS-1:0]            newcomer [NUM_PORTS][NUM_VCS];
   logic [NUM_PORTS-1:0]            reserver_is [NUM_PORTS][NUM_VCS];
   logic [NUM_VCS-1:0]              released [NUM_PORTS];
+  logic [NUM_VCS-1:0]              staying [NUM_PORTS];
   logic [NUM_VCS-1:0]              held [NUM_PORTS];
   logic [IN_W-1:0]                 reserver [NUM_PORTS][NUM_VCS];
   logic [NUM_PORTS-1:0]            allowed [NUM_PORTS][NUM_VCS];
@@ -342,10 +353,13 @@ module allocator
   // RESERVATIONS
   // A refused VC asks again only every fourth cycle and could miss each cycle in which its
   // output VC is free, so a header refused in its epoch reserves its output VC, free or
-  // owned, unless another input holds the reservation. Reserving only a free output VC
-  // still starved a header against back-to-back packets of another input. The
-  // candidates and the requests ranked above them are noted with the grant register, so that
-  // only the grants are left to resolve in the next cycle.
+  // owned. Reserving only a free output VC still starved a header against back-to-back
+  // packets of another input. The reservation keeps the age of its holder's last refused
+  // request, and another input's refused header takes it over only when strictly older,
+  // also in the cycle in which the holder is granted. Handing it to whoever was refused in
+  // that cycle let two inputs pass it between them while a third waited for ever. The
+  // candidates, the requests ranked above them and the age compares are noted with the grant
+  // register, so that only the grants are left to resolve in the next cycle.
   always_comb
     for (int i = 0; i < NUM_PORTS; i++) begin
       candidate[i] = req_valid[i] && req_head[i] && fresh[i];
@@ -353,9 +367,32 @@ module allocator
         rival[i][j] = j != i && candidate[j] && req_out[j] == req_out[i] && req_vc[j] == req_vc[i] && !beats[i][j];
     end
 
+  // An input VC holds at most one reservation, that of its head header, so the age is kept
+  // per input VC as that of its last refused header.
   always_comb
     for (int i = 0; i < NUM_PORTS; i++)
+      for (int v = 0; v < NUM_VCS; v++)
+        refused_age[i][v] = answer_candidate_q[i] && !answer_ok_q[i] && answer_on_q[i][v] ? answer_age_q[i]
+                                                                                         : refused_age_q[i][v];
+
+  // Each request is compared with the kept age of every other input on its VC, and also with
+  // that input's request of the same cycle, which renews the age if it is refused.
+  always_comb
+    for (int i = 0; i < NUM_PORTS; i++)
+      for (int j = 0; j < NUM_PORTS; j++) begin
+        kept_age[i][j] = '0;
+        for (int v = 0; v < NUM_VCS; v++)
+          kept_age[i][j] = kept_age[i][j] | (req_vc[i] == 2'(v) ? refused_age[j][v] : '0);
+        over_kept[i][j] = j != i && req_age[i] > kept_age[i][j];
+        over_renewed[i][j] = candidate[j] && req_out[j] == req_out[i] && req_vc[j] == req_vc[i] ? older[i][j]
+                                                                                              : over_kept[i][j];
+      end
+
+  always_comb
+    for (int i = 0; i < NUM_PORTS; i++) begin
       best_refused[i] = answer_candidate_q[i] && !answer_ok_q[i] && !(|(answer_rival_q[i] & ~answer_ok_q));
+      beyond[i] = (answer_over_kept_q[i] & answer_ok_q) | (answer_over_renewed_q[i] & ~answer_ok_q);
+    end
 
   always_comb
     for (int o = 0; o < NUM_PORTS; o++)
@@ -364,29 +401,35 @@ module allocator
           reserver_is[o][v][i] = reserver_q[o][v] == IN_W'(i);
           claim[o][v][i] = best_refused[i] && answer_to_q[i][o] && answer_on_q[i][v];
         end
+        for (int i = 0; i < NUM_PORTS; i++)
+          newcomer[o][v][i] = claim[o][v][i] && (!reserved_q[o][v] || |(beyond[i] & reserver_is[o][v]));
         released[o][v] = |(selected[o] & answer_head_q & reserver_is[o][v]) && taken[o][v];
-        held[o][v] = reserved_q[o][v] && !released[o][v];
-        reserver[o][v] = reserver_q[o][v];
-        allowed[o][v] = '1;
-        if (held[o][v])
+        staying[o][v] = reserved_q[o][v] && !released[o][v];
+        held[o][v] = |newcomer[o][v] || staying[o][v];
+        if (|newcomer[o][v])
+          allowed[o][v] = newcomer[o][v];
+        else if (staying[o][v])
           allowed[o][v] = reserver_is[o][v];
-        else if (|claim[o][v]) begin
-          held[o][v] = 1'b1;
-          allowed[o][v] = claim[o][v];
-          for (int i = 0; i < NUM_PORTS; i++)
-            if (claim[o][v][i])
-              reserver[o][v] = IN_W'(i);
-        end
+        else
+          allowed[o][v] = '1;
+        reserver[o][v] = reserver_q[o][v];
+        for (int i = 0; i < NUM_PORTS; i++)
+          if (newcomer[o][v][i])
+            reserver[o][v] = IN_W'(i);
       end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int o = 0; o < NUM_PORTS; o++)
         reserved_q[o] <= '0;
+      refused_age_q <= '0;
     end
     else begin
       for (int o = 0; o < NUM_PORTS; o++)
         reserved_q[o] <= held[o];
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int v = 0; v < NUM_VCS; v++)
+          refused_age_q[i][v] <= refused_age[i][v];
     end
   end
 
@@ -419,8 +462,12 @@ module allocator
     answer_head_q <= req_head;
     answer_tail_q <= req_tail;
     answer_candidate_q <= candidate;
-    for (int i = 0; i < NUM_PORTS; i++)
+    for (int i = 0; i < NUM_PORTS; i++) begin
       answer_rival_q[i] <= rival[i];
+      answer_age_q[i] <= req_age[i];
+      answer_over_kept_q[i] <= over_kept[i];
+      answer_over_renewed_q[i] <= over_renewed[i];
+    end
   end
 
   assign grant_valid = answer_valid_q;

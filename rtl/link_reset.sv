@@ -9,7 +9,7 @@ module link_reset (
   input  logic       rx_rst_n,           // pin, asynchronous
   input  logic       tx_rst_n,           // pin, asynchronous
   input  logic       core_rst_n,         // pin
-  input  logic       init_request,       // rx_clk: a good INIT with a new epoch in RUN
+  input  logic       init_request,       // rx_clk: a new partner epoch in RUN, or a word after a zero word
 
   // CORE SIDE
   output logic       core_rst_sync_n,    // core reset alone: input buffer, lookup, registers
@@ -45,6 +45,9 @@ module link_reset (
   logic [DWELL_W-1:0] dwell_q;
   logic [7:0]         epoch_q;
   logic               request_seen;
+  logic               scan_seen;
+  logic               scan_q;
+  logic               scan_entry;
   logic               rx_request_seen;
   logic               tx_request_seen;
   logic               rx_done_seen;
@@ -97,12 +100,29 @@ module link_reset (
 
   assign request_seen = rx_request_seen || tx_request_seen;
 
+  // SCAN ENTRY
+  sync_bit u_scan_sync (
+    .clk (core_clk),
+    .d   (scan_mode),
+    .q   (scan_seen)
+  );
+
+  always_ff @(posedge core_clk)
+    scan_q <= scan_seen;
+
+  assign scan_entry = scan_seen && !scan_q;
+
   // EPOCH
   // The epoch steps once per round and has no reset, so that it differs after a core reset
   // from the one that the partner recorded before it. A reset value would repeat after two
   // core resets in a row, and the partner in RUN ignores an INIT with a repeated epoch.
+  //
+  // A round held across scan mode resets the sides again when scan mode ends, after a
+  // session on the epoch that they took before it, so it steps once more on entry. The
+  // sides take no epoch while scan mode masks their resets, whereas a step at the exit
+  // could race a round that ends as the exit is seen.
   always_ff @(posedge core_clk)
-    if (!assert_q && (!core_rst_sync_n || request_seen))
+    if (!assert_q && (!core_rst_sync_n || request_seen) || assert_q && scan_entry)
       epoch_q <= epoch_q + 1'b1;
 
   assign epoch = epoch_q;

@@ -18,7 +18,7 @@ module rx_link
 
   // LINK STATE
   input  logic [7:0]         epoch,              // own epoch, steady while out of reset
-  output logic               init_request,       // a good INIT with a new epoch in RUN
+  output logic               init_request,       // a new partner epoch in RUN, or a word after a zero word
   output logic [1:0]         phase,
   output logic [7:0]         partner_epoch,
   output logic [5:0]         expect_seq,
@@ -45,10 +45,13 @@ module rx_link
   logic [15:0]       crc_q;
   logic [31:0]       control_q;           // word bits 159:128
   logic [47:0]       low_q;               // flit bits 47:0, init data of idle words
+  logic              zero_q;              // the whole word was zero
   logic [79:0]       high_q;              // flit bits 127:48, loaded for flit words only
   logic [7:0]        epoch_q;
+  logic              word_good;
   logic              good;
   logic              crc_error;
+  logic              zero_word;
   logic              flit_valid;
   logic              credit_valid;
   logic [1:0]        credit_vc;
@@ -72,6 +75,8 @@ module rx_link
   logic              snapshot_clk;
   logic [1:0]        phase_q;
   logic [7:0]        partner_epoch_q;
+  logic              recorded_q;          // partner_epoch_q is on record
+  logic              reset_due_q;         // a zero word came after a load
   logic [5:0]        expect_q;
   logic [5:0]        ack_q;
   logic [3:0]        ack_count_q;
@@ -110,6 +115,7 @@ module rx_link
     crc_q <= crc;
     control_q <= word_q[WORD_W-1:FLIT_W];
     low_q <= word_q[47:0];
+    zero_q <= ~|word_q;
   end
 
   always_ff @(posedge payload_clk)
@@ -122,8 +128,10 @@ module rx_link
       epoch_q <= epoch;
 
   // WORD FIELDS
-  assign good = crc_q == control_q[31:16] && !hold;
+  assign word_good = crc_q == control_q[31:16] && !hold;
+  assign good = word_good && !reset_due_q;
   assign crc_error = crc_q != control_q[31:16] && !hold;
+  assign zero_word = zero_q && !hold;
   assign flit_valid = control_q[W_FLIT_VALID - FLIT_W];
   assign credit_valid = control_q[W_CREDIT_VALID - FLIT_W];
   assign credit_vc = control_q[W_CREDIT_VC_LO - FLIT_W +: 2];
@@ -136,7 +144,7 @@ module rx_link
   assign is_idle = !sequenced && !is_init && !is_done && !is_done_ack;
   assign word_epoch = low_q[39:32];
   assign answers = (is_done || is_done_ack) && low_q[47:40] == epoch_q;
-  assign same_partner = word_epoch == partner_epoch_q;
+  assign same_partner = recorded_q && word_epoch == partner_epoch_q;
   assign new_partner = is_init && !same_partner;
 
   // During init any init word with a new partner epoch sends the end back to DONE. Taking
@@ -145,6 +153,16 @@ module rx_link
   assign new_partner_init = (is_init || is_done || is_done_ack) && !same_partner;
 
   // LINK INIT
+  // A zero word comes from a partner in reset. It clears the record, so that the partner's
+  // next INIT is taken even when its epoch, which has no reset value, repeats the recorded
+  // one. After a load the partner's next good word resets this side as well, because a
+  // partner that kept its epoch can have loaded our old answers, and only our new epoch
+  // makes it drop them. Until the reset round holds the side, no word is taken. The zero
+  // word fails the CRC, so it never records an epoch itself.
+  //
+  // A DONE_ACK is never taken in INIT. It would answer a snapshot that we have not sent
+  // since our reset, so it is left over from before it.
+  //
   // A DONE_ACK that answers us, an IDLE or a sequenced word completes step 4, and a
   // sequenced word that does so is handled as in RUN.
   assign enter_run = phase_q == PHASE_DONE_ACK
@@ -155,7 +173,7 @@ module rx_link
     load = 1'b0;
     if (good)
       case (phase_q)
-        PHASE_INIT: load = answers;
+        PHASE_INIT: load = is_done && answers;
         PHASE_DONE: load = answers && same_partner;
         default: load = 1'b0;
       endcase
@@ -165,32 +183,43 @@ module rx_link
     if (!rst_n) begin
       phase_q <= PHASE_INIT;
       partner_epoch_q <= '0;
+      recorded_q <= 1'b0;
+      reset_due_q <= 1'b0;
       load_count_q <= '0;
       init_request_q <= 1'b0;
     end
     else begin
-      init_request_q <= good && phase_q == PHASE_RUN && new_partner;
+      init_request_q <= good && phase_q == PHASE_RUN && new_partner || word_good && reset_due_q;
       if (load)
         load_count_q <= load_count_q + 1'b1;
+      if (zero_word)
+        recorded_q <= 1'b0;
+      if (zero_word && (phase_q == PHASE_RUN || phase_q == PHASE_DONE_ACK))
+        reset_due_q <= 1'b1;
       if (good)
         case (phase_q)
           PHASE_INIT: begin
-            if (is_init || answers)
+            if (is_init || load) begin
               partner_epoch_q <= word_epoch;
-            if (answers)
+              recorded_q <= 1'b1;
+            end
+            if (load)
               phase_q <= PHASE_DONE_ACK;
             else if (is_init)
               phase_q <= PHASE_DONE;
           end
           PHASE_DONE: begin
-            if (new_partner_init)
+            if (new_partner_init) begin
               partner_epoch_q <= word_epoch;
+              recorded_q <= 1'b1;
+            end
             else if (load)
               phase_q <= PHASE_DONE_ACK;
           end
           PHASE_DONE_ACK: begin
             if (new_partner_init) begin
               partner_epoch_q <= word_epoch;
+              recorded_q <= 1'b1;
               phase_q <= PHASE_DONE;
             end
             else if (enter_run)

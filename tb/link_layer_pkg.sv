@@ -27,6 +27,12 @@ package link_layer_pkg;
     logic [7:0] link_epoch;                        // our epoch in the init words
     logic [7:0] partner_epoch;
     bit partner_epoch_known;
+    logic [7:0] router_epoch;                      // epoch of the router's last init word
+    bit router_epoch_known;
+    bit router_was_reset;                          // all-zero words since that init word
+    bit reset_due;                                 // an all-zero word came after our load
+    int router_epoch_checks;
+    int reset_words;                               // all-zero words still to send at our power-up
     flit_source source;
     flit_sink sink;
     int reserved;                                  // our own RESERVED, for the credit rule toward the router
@@ -98,6 +104,12 @@ package link_layer_pkg;
       rx_cycle = 0;
       epoch = 0;
       link_epoch = '0;
+      router_epoch = '0;
+      router_epoch_known = 1'b0;
+      router_was_reset = 1'b0;
+      reset_due = 1'b0;
+      router_epoch_checks = 0;
+      reset_words = 0;
       corrupt_words = 0;
       corrupt_kinds = 0;
       drop_words = 0;
@@ -161,12 +173,21 @@ package link_layer_pkg;
       epoch++;
       link_epoch++;
       inits++;
+      reset_due = 1'b0;
       clear_link();
       router_reset_ns = -1.0;
     endfunction
 
     function void reset_self();
       start_init($realtime);
+    endfunction
+
+    // Our link layer powers up: it sends all-zero words for a while and then
+    // INIT words with the given epoch instead of a stepped one.
+    function void power_up(int words, logic [7:0] epoch_value);
+      start_init($realtime);
+      link_epoch = epoch_value;
+      reset_words = words;
     endfunction
 
     // The test resets the router's side of this link, or the whole core. The
@@ -243,6 +264,10 @@ package link_layer_pkg;
       tx_cycle++;
       sink.drain(tx_cycle);
       source.top_up();
+      if (reset_words > 0) begin
+        reset_words--;
+        return '0;
+      end
       ack = ack_field();
       case (state)
         LINK_INIT:
@@ -378,11 +403,27 @@ package link_layer_pkg;
       return board.entries.exists(key) && board.entries[key].resolved;
     endfunction
 
+    // Each reset of the router's link layer steps its epoch, so the first init
+    // word after its all-zero words must not repeat the epoch from before them.
+    function void check_router_epoch(logic [7:0] value);
+      if (router_was_reset && router_epoch_known) begin
+        router_epoch_checks++;
+        if (value == router_epoch)
+          fail($sformatf("%s: the router's init words after a reset of its link layer repeat its epoch %0d",
+                         name, value));
+      end
+      router_was_reset = 1'b0;
+      router_epoch = value;
+      router_epoch_known = 1'b1;
+    endfunction
+
     function void receive(word_t word);
       int kind = word_kind(word);
       int serial = word_seq(word);
       int ack = word_ack(word);
       rx_cycle++;
+      if (reset_words > 0)
+        return;
 
       // A stale ack is a test of the window only while the router holds a
       // word that we never took, so one follows a dropped word at once.
@@ -403,11 +444,21 @@ package link_layer_pkg;
         end
         return;
       end
-      // An all-zero word is no word at all: a link in reset sends nothing.
       // Until the tx reset has first passed its synchronizer the word
       // register holds its power-up value, so no word is judged.
-      if (word == '0 || !router_started)
+      if (!router_started)
         return;
+
+      // An all-zero word comes from a link layer in reset. It clears our
+      // record of the router's epoch, so that its next INIT is taken, and
+      // after a load the router's next good word resets our link layer.
+      if (word == '0) begin
+        partner_epoch_known = 1'b0;
+        router_was_reset = 1'b1;
+        if (state == LINK_RUN || state == LINK_RELOADED)
+          reset_due = 1'b1;
+        return;
+      end
       if (!word_crc_good(word)) begin
         if (!peer_may_corrupt && !router_quiet())
           fail($sformatf("%s: word with a bad CRC from the router: %h", name, word));
@@ -416,6 +467,8 @@ package link_layer_pkg;
       end
       if (router_in_reset)
         fail($sformatf("%s: the router sent a good word while its link was held in reset", name));
+      if (reset_due)
+        start_init(router_reset_ns >= 0.0 ? router_reset_ns : $realtime);
 
       if (kind == KIND_IDLE) begin
         logic [5:0] code = 6'(serial);
@@ -435,6 +488,7 @@ package link_layer_pkg;
           router_in_init = 1'b1;
           router_init_words++;
           router_init_ns = $realtime;
+          check_router_epoch(word_epoch);
         end
         case (state)
           LINK_RUN: begin
@@ -452,7 +506,7 @@ package link_layer_pkg;
               record_partner_epoch(word_epoch);
               step_snapshot();
             end
-            else if (answers) begin
+            else if (answers && code == CTRL_DONE) begin
               record_partner_epoch(word_epoch);
               step_snapshot();
               step_reload(word[31:0]);

@@ -21,6 +21,7 @@ module router_tb;
   logic cfg_rst_n = 1'b0;
   logic scan_clk = 1'b0;
   logic scan_mode = 1'b0;
+  bit scan_clock_held = 1'b0;                      // scan_clk stopped low, as in functional use
   bit phy_on_scan_clock = 1'b0;                    // link partners send and sample on scan_clk
   logic phy_rx_clk[NUM_LINKS];
   logic phy_rx_rst_n[NUM_LINKS];
@@ -222,11 +223,13 @@ module router_tb;
 
   // In scan mode every link domain of the router runs on scan_clk, so the
   // partners follow scan_clk as well and each word is taken exactly once.
+  // A clock that follows scan_clk also wakes when the partners leave it,
+  // because scan_clk may have stopped by then.
   task automatic run_rx_clock(int link_index);
     #(RX_PHASE_NS[link_index]);
     forever begin
       if (phy_on_scan_clock) begin
-        @(scan_clk);
+        @(scan_clk, phy_on_scan_clock);
         phy_rx_clk[link_index] = scan_clk;
       end
       else begin
@@ -240,11 +243,12 @@ module router_tb;
   task automatic run_tx_clock(int link_index);
     #(TX_PHASE_NS[link_index]);
     forever begin
-      if (phy_on_scan_clock)
-        @(scan_clk);
+      bit following = phy_on_scan_clock;
+      if (following)
+        @(scan_clk, phy_on_scan_clock);
       else
         #(0.5);
-      if (!phy_on_scan_clock || scan_clk !== phy_tx_full_clk[link_index]) begin
+      if (!following || scan_clk !== phy_tx_full_clk[link_index]) begin
         phy_tx_full_clk[link_index] = !phy_tx_full_clk[link_index];
         if (phy_tx_full_clk[link_index])
           phy_tx_half_clk[link_index] = !phy_tx_half_clk[link_index];
@@ -255,7 +259,7 @@ module router_tb;
   task automatic run_scan_clock();
     forever begin
       #(5.0);
-      scan_clk = !scan_clk;
+      scan_clk = !scan_clk && !scan_clock_held;
     end
   endtask
 
@@ -689,8 +693,9 @@ module router_tb;
         fail($sformatf("receiver of port %0d still holds an open packet", p));
     board.summary();
     for (int n = 0; n < NUM_LINKS; n++)
-      info($sformatf("link %0d: %0d inits, %0d words corrupted, %0d router replays, %0d own replays",
-                     n, layers[n].inits, layers[n].corrupted_sent, layers[n].router_rewinds, layers[n].own_replays));
+      info($sformatf("link %0d: %0d inits, %0d words corrupted, %0d router replays, %0d own replays, %0d router epochs checked",
+                     n, layers[n].inits, layers[n].corrupted_sent, layers[n].router_rewinds, layers[n].own_replays,
+                     layers[n].router_epoch_checks));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1170,15 +1175,17 @@ module router_tb;
       reg_expect(block_address(n, 12'h20c), layers[n].router_rewinds);
     end
 
-    // The partners start over, as after any scan test, since the router's
-    // next INIT may repeat the epoch that they recorded in scan mode.
+    // The partners keep their state and their record of the router's epoch,
+    // and scan_clk stops low before scan_mode falls.
     @(negedge scan_clk);
+    scan_clock_held = 1'b1;
+    #(2.0);
     scan_mode = 1'b0;
     u_axi.scan_mode = 1'b0;
     phy_on_scan_clock = 1'b0;
     board.model.core_reset($realtime, $realtime + 20.0);
     for (int n = 0; n < NUM_LINKS; n++) begin
-      layers[n].reset_self();
+      layers[n].router_reset($realtime);
       layers[n].router_quiet_until_ns = FOREVER_NS;
     end
     #(40.0);
@@ -1221,8 +1228,8 @@ module router_tb;
     return 1'b1;
   endfunction
 
-  // Scan mode with every reset pin low, then a cfg reset with a read and then a
-  // write in flight, and accesses in the first cycle after.
+  // The scan_epoch phase from power-up, then a cfg reset with a read and then
+  // a write in flight, and accesses in the first cycle after.
   task automatic test_reset_cfg();
     logic [31:0] data;
     logic [1:0] response;
@@ -1230,8 +1237,7 @@ module router_tb;
     logic [15:0] entry_x = block_address(0, 4 * 40);
     logic [15:0] entry_y = block_address(0, 4 * 41);
     logic [15:0] entry_z = block_address(1, 4 * 42);
-    check_scan_resets();
-    bring_up();
+    test_scan_epoch();
     reg_write(entry_x, 24'h5a5a5a);
     reg_write(entry_y, 24'h0f1e2d);
     reg_write(entry_z, 24'h654321);
@@ -1281,6 +1287,55 @@ module router_tb;
     drain();
   endtask
 
+  // Scan mode from power-up, in which the partners keep their state and their
+  // record of the router's epoch as scan_mode falls. The reset that every link
+  // domain takes then must step the router's epoch, which each partner checks
+  // on the first init word that follows the router's all-zero words. Traffic
+  // after the bring-up must leave every link counter at zero.
+  task automatic test_scan_epoch();
+    int inits[NUM_LINKS];
+    int checks[NUM_LINKS];
+    check_scan_resets();
+    for (int n = 0; n < NUM_LINKS; n++) begin
+      inits[n] = layers[n].inits;
+      checks[n] = layers[n].router_epoch_checks;
+    end
+    release_in_order();
+    for (int n = 0; n < NUM_LINKS; n++)
+      wait_reinit(n, inits[n], 4000.0);
+    for (int n = 0; n < NUM_LINKS; n++)
+      if (layers[n].router_epoch_checks == checks[n])
+        fail($sformatf("link %0d came up after scan mode, but its partner saw no reset of the router's link layer before",
+                       n));
+    random_traffic(8);
+    #(1500.0);
+    drain();
+    check_clean_link_counters();
+  endtask
+
+  // Bring-up in the order of the integration notes: cfg and core, then every
+  // TABLE and META register, and the links last. The reset that followed scan
+  // mode has set RESERVED and the META registers written in scan mode to their
+  // reset values.
+  task automatic release_in_order();
+    #(20.0);
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_RESERVED, RESERVED_DEFAULT);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(block_address(p, 12'h100 + 4 * NUM_LINKS), 0);
+    write_tables();
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int o = 0; o < NUM_PORTS; o++)
+        reg_write(block_address(p, 12'h100 + 4 * o), 0);
+    for (int n = 0; n < NUM_LINKS; n++) begin
+      phy_rx_rst_n[n] = 1'b1;
+      phy_tx_rst_n[n] = 1'b1;
+      layers[n].router_released($realtime + 40.0);
+    end
+  endtask
+
   // Shared setup of the link reset tests: traffic stopped and every receiver empty.
   task automatic settle_before_reset();
     bring_up();
@@ -1292,7 +1347,7 @@ module router_tb;
   // Link 1 is reset from its rx pin while both ends hold 20 flits on VC0 and 4 on VC1,
   // with a packet open on VC0 each way. Then link 2's partner resets itself with a
   // full buffer and sends stale acks. Last, every partner repeats its INIT in RUN
-  // and then resets itself.
+  // and then resets itself. The powerup_epoch phase follows on the links left in RUN.
   task automatic test_reset_rx();
     int inits;
     int cut_key;
@@ -1375,6 +1430,7 @@ module router_tb;
     partner_resets_in_init(0);
     drain();
     check_truncated();
+    test_powerup_epoch();
   endtask
 
   // The partner resets itself again while the router is still in link init,
@@ -1445,6 +1501,85 @@ module router_tb;
       fail($sformatf("link %0d: the router sent no INIT or DONE word within 1000 ns of its partner's new INIT", index));
     wait_links_up(3000.0);
     #(200.0);
+  endtask
+
+  // A partner powers up behind a link in RUN. It sends all-zero words and then
+  // INIT words that repeat the epoch which the router recorded, as a random
+  // power-up value does once in 256. The zero words clear that record, so the
+  // router must take the INIT and bring the link up again. One link powers up
+  // while the others carry traffic, then two links at once.
+  task automatic test_powerup_epoch();
+    int first = random_below(NUM_LINKS);
+    int others[$];
+    int targets[$];
+    int pick;
+    for (int n = 0; n < NUM_LINKS; n++)
+      if (n != first)
+        others.push_back(n);
+    targets = others;
+    targets.push_back(NUM_LINKS);
+    targets.push_back(NUM_LINKS + 1);
+    foreach (targets[k])
+      traffic(targets[k], targets, '{0, 1, 2, 3});
+    #(300.0);
+    power_up_partners('{first});
+    #(300.0);
+    drain();
+    random_traffic(8);
+    #(600.0);
+    drain();
+
+    pick = random_below(others.size());
+    power_up_partners('{others[pick], others[(pick + 1) % others.size()]});
+    random_traffic(8);
+    #(600.0);
+    drain();
+  endtask
+
+  // Every link named powers up its partner at once. The router counts each
+  // all-zero word as a CRC error.
+  task automatic power_up_partners(int links[$]);
+    logic [31:0] errors[$];
+    int words[$];
+    real start_ns;
+    real issued_ns;
+    bit waiting;
+    foreach (links[k]) begin
+      logic [31:0] value;
+      if (layers[links[k]].state != LINK_RUN)
+        fail($sformatf("link %0d is not in RUN before its partner powers up", links[k]));
+      reg_read(block_address(links[k], 12'h200), value, issued_ns);
+      errors.push_back(value);
+      words.push_back(random_range(50, 400));
+    end
+    foreach (links[k]) begin
+      link_layer layer = layers[links[k]];
+      info($sformatf("link %0d partner powers up: %0d all-zero words, then INIT with the recorded epoch %0d",
+                     links[k], words[k], layer.link_epoch));
+      layer.power_up(words[k], layer.link_epoch);
+    end
+
+    // the router answers each INIT with init words of its own
+    start_ns = $realtime;
+    do begin
+      #(10.0);
+      waiting = 1'b0;
+      foreach (links[k])
+        waiting |= layers[links[k]].reset_words > 0 || layers[links[k]].router_init_ns < start_ns;
+    end while (waiting && $realtime - start_ns < 2000.0);
+    foreach (links[k])
+      if (layers[links[k]].router_init_ns < start_ns)
+        fail($sformatf("link %0d: the router ignored the INIT that followed %0d all-zero words, whose epoch %0d it had recorded",
+                       links[k], words[k], layers[links[k]].link_epoch));
+    wait_links_up(3000.0);
+
+    foreach (links[k]) begin
+      logic [31:0] value;
+      reg_read(block_address(links[k], 12'h200), value, issued_ns);
+      if (value[15:0] != 16'(errors[k] + words[k]))
+        fail($sformatf("link %0d: CRC_ERRORS went from %0d to %0d over %0d all-zero words", links[k],
+                       errors[k], value, words[k]));
+    end
   endtask
 
   task automatic wait_stable(int port, real quiet_ns, real timeout_ns);
@@ -1688,7 +1823,7 @@ module router_tb;
   endtask
 
   // Contention by age, with back-to-back grants from near and far inputs, a starved header,
-  // headers near saturation and the ageing rate of every input.
+  // headers near saturation and the ageing rate of every input, then the starve phase.
   task automatic test_age();
     int key;
     int handovers;
@@ -1757,6 +1892,7 @@ module router_tb;
                      taken[0], offered));
     drain();
     check_age_rate();
+    test_starve();
   endtask
 
   // Flits that agent 0 took from each input, word slots of one link and back-to-back
@@ -1860,6 +1996,85 @@ module router_tb;
       if (got != 255)
         fail($sformatf("input %0d: header of age 255 left with age %0d after %0.0f core cycles, expected 255",
                        p, got, header_cycles(oldest[p])));
+    end
+    drain();
+  endtask
+
+  // STARVED LINK HEADER
+  // Agents 0 and 1 stream four-flit packets of age 0 on VC0 to output 5, and
+  // each refused header of theirs reserves the output VC while the other
+  // agent's packet holds it. A lone header of age 0 from link 1 to the same
+  // output VC must age past theirs, take the reservation and get through.
+  //
+  // Bound on its wait beyond the latency of the same header alone, in core
+  // cycles. The agents' headers ask with age 0 or 1, so two AGE_TICK steps
+  // make the link header older than any of them. Its next request comes within
+  // four cycles and, refused, takes the reservation. The packet that holds the
+  // output VC ends within four grants, or eight with one refusal, and the
+  // header asks again within four cycles of the VC coming free. Four more
+  // cover the clock crossings.
+  localparam int STARVE_TRIALS = 4;
+  localparam int STARVE_SLACK = 4 + 8 + 4 + 4;
+  localparam int STARVE_GIVE_UP = 1000;            // core cycles
+
+  task automatic test_starve();
+    int bound = 2 * AGE_TICK + STARVE_SLACK;
+    real base = 0.0;
+
+    // the same header alone
+    for (int k = 0; k < 3; k++) begin
+      int key = key_of(1, 0, sources[1].serial[0]);
+      real start_ns = $realtime;
+      sources[1].add_packet(0, 5, 1, dest_nodes[k], 0);
+      while (!header_done(key) && $realtime - start_ns < 500.0)
+        #(2.0);
+      if (!header_done(key)) begin
+        fail("a lone header from link 1 to output 5 was not delivered in 500 ns");
+        finish_run();
+      end
+      if (header_cycles(key) > base)
+        base = header_cycles(key);
+      #(20.0);
+    end
+
+    traffic(NUM_LINKS, '{5}, '{0}, 4, 4, 0, 0, 0, 16);
+    traffic(NUM_LINKS + 1, '{5}, '{0}, 4, 4, 0, 0, 0, 16);
+    #(300.0);
+    for (int trial = 0; trial < STARVE_TRIALS; trial++) begin
+      int key = key_of(1, 0, sources[1].serial[0]);
+      int from_agent0 = board.delivered_from[NUM_LINKS][5];
+      int from_agent1 = board.delivered_from[NUM_LINKS + 1][5];
+      real start_ns;
+      real waited;
+      #(random_range(0, 255) * 0.13);
+      sources[1].add_packet(0, 5, 1, dest_nodes[random_below(dest_nodes.size())], 0);
+      start_ns = $realtime;
+      while (!header_done(key) && $realtime - start_ns < STARVE_GIVE_UP * core_period_ns)
+        #(2.0);
+      if (!header_done(key)) begin
+        fail($sformatf("the header of age 0 from link 1 was not granted output 5 VC0 in %0d core cycles while agents 0 and 1 streamed to it",
+                       STARVE_GIVE_UP));
+        sources[NUM_LINKS].enabled = 1'b0;
+        sources[NUM_LINKS + 1].enabled = 1'b0;
+        while (!header_done(key) && $realtime - start_ns < 10000.0)
+          #(10.0);
+        if (header_done(key))
+          info($sformatf("with the agents stopped, the header from link 1 was delivered after %0.0f core cycles",
+                         header_cycles(key)));
+        traffic(NUM_LINKS, '{5}, '{0}, 4, 4, 0, 0, 0, 16);
+        traffic(NUM_LINKS + 1, '{5}, '{0}, 4, 4, 0, 0, 0, 16);
+        #(300.0);
+        continue;
+      end
+      waited = header_cycles(key) - base;
+      info($sformatf("header from link 1 waited %0.0f core cycles beyond the %0.0f of a lone header and left with age %0d",
+                     waited, base, flit_age(board.entries[key].delivered_flit)));
+      if (board.delivered_from[NUM_LINKS][5] == from_agent0 || board.delivered_from[NUM_LINKS + 1][5] == from_agent1)
+        fail("agents 0 and 1 did not both deliver to output 5 while the link header waited, so it met no contention");
+      if (waited > bound)
+        fail($sformatf("the header of age 0 from link 1 waited %0.0f core cycles for output 5 VC0, over the bound of %0d",
+                       waited, bound));
+      #(random_range(50, 150));
     end
     drain();
   endtask
@@ -2185,18 +2400,21 @@ module router_tb;
     info($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns));
 
     case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "crc":        test_crc();
-      "reset_core": test_reset_core();
-      "reset_cfg":  test_reset_cfg();
-      "reset_rx":   test_reset_rx();
-      "reset_tx":   test_reset_tx();
-      "regs":       test_regs();
-      "age":        test_age();
-      "rate":       test_rate();
-      "latency":    test_latency();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "random":        test_random();
+      "crc":           test_crc();
+      "reset_core":    test_reset_core();
+      "reset_cfg":     test_reset_cfg();
+      "reset_rx":      test_reset_rx();
+      "reset_tx":      test_reset_tx();
+      "regs":          test_regs();
+      "age":           test_age();
+      "rate":          test_rate();
+      "latency":       test_latency();
+      "starve":        begin bring_up(); test_starve(); end
+      "scan_epoch":    test_scan_epoch();
+      "powerup_epoch": begin bring_up(); test_powerup_epoch(); end
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -20,6 +20,7 @@ module tb_link_pair;
   logic [ENDS-1:0] tx_half_clk = '0;
   logic [ENDS-1:0] rx_clk;
   logic scan_clk = 1'b0;
+  bit scan_clock_on = 1'b0;
   int core_half_period [ENDS] = '{417, 421};
 
   always #(core_half_period[0]) core_clk[0] = !core_clk[0];
@@ -28,7 +29,7 @@ module tb_link_pair;
   always #503 tx_full_clk[1] = !tx_full_clk[1];
   always #1000 tx_half_clk[0] = !tx_half_clk[0];
   always #1006 tx_half_clk[1] = !tx_half_clk[1];
-  always #5000 scan_clk = !scan_clk;
+  always #5000 scan_clk = scan_clock_on && !scan_clk;
 
 
   // PORTS
@@ -36,6 +37,7 @@ module tb_link_pair;
   logic [ENDS-1:0] rx_rst_n = '0;
   logic [ENDS-1:0] tx_rst_n = '0;
   logic [ENDS-1:0] core_rst_n = '0;
+  logic [ENDS-1:0] scan_mode = '0;
   logic [WORD_W-1:0] tx_word [ENDS];
   logic [WORD_W-1:0] rx_word [ENDS];
   logic [WORD_W-1:0] damage [ENDS];
@@ -110,7 +112,7 @@ module tb_link_pair;
       .reg_ack           (reg_ack[e]),
       .reg_rdata         (reg_rdata[e]),
       .scan_clk          (scan_clk),
-      .scan_mode         (1'b0),
+      .scan_mode         (scan_mode[e]),
       .scan_en           (1'b0),
       .scan_in           ('0),
       .scan_out          (scan_out)
@@ -147,6 +149,10 @@ module tb_link_pair;
   int drain_pct [ENDS];                   // chance that an input request is granted
   int damage_per_mille [ENDS];            // words damaged on the cable from that end
   int damaged_words [ENDS];
+  logic [WORD_W-1:0] last_done_ack [ENDS];
+  logic [WORD_W-1:0] replayed [ENDS];
+  int replay_words [ENDS];                // words on the cable replaced by replayed
+  int lose_init [ENDS];                   // INIT words from that end still to be lost
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -155,6 +161,8 @@ module tb_link_pair;
       damage_per_mille[e] = 0;
       damaged_words[e] = 0;
       damage[e] = '0;
+      replay_words[e] = 0;
+      lose_init[e] = 0;
     end
   end
 
@@ -166,6 +174,19 @@ module tb_link_pair;
       if ($urandom_range(999) < damage_per_mille[e]) begin
         damage[e][$urandom_range(WORD_W - 1)] = 1'b1;
         damaged_words[e]++;
+      end
+      if (!tx_word[e][W_FLIT_VALID] && !tx_word[e][W_CREDIT_VALID] && tx_word[e][W_SEQ_LO +: 6] == CTRL_DONE_ACK)
+        last_done_ack[e] = tx_word[e];
+
+      // A long cable still carries words sent before the partner's reset
+      if (replay_words[e] > 0) begin
+        damage[e] = tx_word[e] ^ replayed[e];
+        replay_words[e]--;
+      end
+      else if (lose_init[e] > 0 && !tx_word[e][W_FLIT_VALID] && !tx_word[e][W_CREDIT_VALID]
+               && tx_word[e][W_SEQ_LO +: 6] == CTRL_INIT) begin
+        damage[e][0] = 1'b1;
+        lose_init[e]--;
       end
     end
   end
@@ -422,19 +443,39 @@ module tb_link_pair;
       @(posedge core_clk[0]);
   endtask
 
-  task automatic wait_link_up(input string phase);
+  task automatic wait_link_up(input string phase, input int limit = 4000);
     int cycles;
     cycles = 0;
-    while (!(sw_link_up[0] === 1'b1 && sw_link_up[1] === 1'b1) && cycles < 4000) begin
+    while (!(sw_link_up[0] === 1'b1 && sw_link_up[1] === 1'b1) && cycles < limit) begin
       @(posedge core_clk[0]);
       cycles++;
     end
-    if (cycles >= 4000) begin
+    if (cycles >= limit) begin
       $display("FAIL %s: link not up after %0d core cycles", phase, cycles);
       errors++;
     end
     else
       $display("     %s: link up after %0d core cycles", phase, cycles);
+  endtask
+
+  // Every reset pin of end 0 goes low together, as at a power-up. End 0's input buffer is
+  // cleared, so the flits that end 1 has sent count as lost.
+  task automatic power_down_end0();
+    @(posedge core_clk[0]);
+    core_rst_n[0] <= #DRIVE 1'b0;
+    rx_rst_n[0] = 1'b0;
+    tx_rst_n[0] = 1'b0;
+    for (int v = 0; v < NUM_VCS; v++)
+      risk_limit[1][v] = next_id[1][v];
+  endtask
+
+  task automatic release_end0();
+    @(posedge core_clk[0]);
+    core_rst_n[0] <= #DRIVE 1'b1;
+    wait_core(10);
+    rx_rst_n[0] = 1'b1;
+    wait_core(10);
+    tx_rst_n[0] = 1'b1;
   endtask
 
   // With traffic stopped and the inputs draining, every flit sent must arrive and every
@@ -478,6 +519,7 @@ module tb_link_pair;
     logic [31:0] rdata;
     logic [31:0] crc_before;
     int crc_damage;
+    logic [7:0] recorded;
 
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -643,6 +685,81 @@ module tb_link_pair;
       errors++;
     end
     check_quiet("rate switch of end 0");
+
+    // POWER-UP OF END 0 WITH THE EPOCH THAT END 1 RECORDED
+    // An epoch without a reset value takes this value after its step in 1 of 256
+    // power-ups. End 1 stays in RUN and must take the next INIT after end 0's zero words.
+    reg_access(1, 1'b0, 10'h080, '0, crc_before);
+    recorded = g_end[1].u_port.u_rx_link.partner_epoch_q;
+    power_down_end0();
+    wait_core(40);
+    g_end[0].u_port.u_link_reset.epoch_q = recorded;
+    wait_core(160);
+    release_end0();
+    wait_link_up("power-up of end 0 with the recorded epoch");
+    if (g_end[0].u_port.u_rx_link.epoch_q !== recorded) begin
+      $display("FAIL power-up of end 0: its epoch is %h, not the recorded %h", g_end[0].u_port.u_rx_link.epoch_q,
+               recorded);
+      errors++;
+    end
+    reg_access(1, 1'b0, 10'h080, '0, rdata);
+    $display("     power-up of end 0 with the recorded epoch %h: end 1 CRC_ERRORS +%0d", recorded,
+             rdata - crc_before);
+    traffic_pct[0] = 80;
+    traffic_pct[1] = 80;
+    wait_core(1500);
+    check_quiet("power-up of end 0 with the recorded epoch");
+
+    // SCAN MODE AT END 0 WITH ITS RESET PINS LOW
+    // End 0 works on scan_clk while its reset round is held by the pins, and its link comes
+    // up. The reset that follows scan mode must send a new epoch, which end 1 then records.
+    power_down_end0();
+    wait_core(200);
+    scan_mode[0] = 1'b1;
+    scan_clock_on = 1'b1;
+    wait_link_up("scan mode at end 0", 40000);
+    recorded = g_end[1].u_port.u_rx_link.partner_epoch_q;
+    scan_clock_on = 1'b0;
+    wait (scan_clk === 1'b0);
+    #20000;
+    scan_mode[0] = 1'b0;
+    wait_core(200);
+    release_end0();
+    wait_link_up("reset after scan mode at end 0");
+    $display("     scan mode at end 0: epoch %h in scan mode, %h after", recorded,
+             g_end[1].u_port.u_rx_link.partner_epoch_q);
+    if (g_end[1].u_port.u_rx_link.partner_epoch_q === recorded) begin
+      $display("FAIL reset after scan mode at end 0: end 0 sent epoch %h again", recorded);
+      errors++;
+    end
+    traffic_pct[0] = 80;
+    traffic_pct[1] = 80;
+    wait_core(1500);
+    check_quiet("reset after scan mode at end 0");
+
+    // POWER-UP OF END 0 WITH THE RECORDED EPOCH AND AN OLD DONE_ACK ON THE CABLE
+    // End 1's last DONE_ACK answers the epoch that end 0 keeps, and the cable delivers it
+    // twice more once end 0 leaves reset, while its first INIT words are lost. End 0 must not
+    // take it, and end 1 must leave its session at end 0's zero words.
+    recorded = g_end[1].u_port.u_rx_link.partner_epoch_q;
+    replayed[1] = last_done_ack[1];
+    power_down_end0();
+    wait_core(40);
+    g_end[0].u_port.u_link_reset.epoch_q = recorded;
+    wait_core(160);
+    lose_init[0] = 40;
+    release_end0();
+    wait (g_end[0].u_port.u_rx_link.rst_n === 1'b1 && g_end[0].u_port.u_rx_link.hold === 1'b0);
+    replay_words[1] = 2;
+    wait_link_up("power-up of end 0 with an old DONE_ACK on the cable");
+    if (replayed[1][47:40] !== recorded) begin
+      $display("FAIL power-up of end 0: the replayed DONE_ACK echoes %h, not %h", replayed[1][47:40], recorded);
+      errors++;
+    end
+    traffic_pct[0] = 80;
+    traffic_pct[1] = 80;
+    wait_core(1500);
+    check_quiet("power-up of end 0 with an old DONE_ACK on the cable");
 
     // SUMMARY
     $display("     reloads %0d and %0d, flits written %0d and %0d, discarded %0d and %0d",

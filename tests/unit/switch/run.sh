@@ -44,6 +44,7 @@ run_bench tb_input_buffer "$rtl/input_buffer.sv" "$rtl/clock_gate.sv" "$rtl/sram
 run_bench tb_allocator "$rtl/allocator.sv"
 run_bench tb_allocator_random "$rtl/allocator.sv"
 run_bench tb_allocator_reload "$rtl/allocator.sv"
+run_bench tb_allocator_handoff "$rtl/allocator.sv"
 
 # The router bench uses only the home agents and the registers, so it runs with whatever
 # link_port the tree holds. Its links stay down.

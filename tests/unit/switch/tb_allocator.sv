@@ -64,7 +64,9 @@ module tb_allocator;
   int        space [NUM_LINKS];
   logic      blocked [NUM_PORTS][NUM_VCS];
   logic      blocked_epoch [NUM_PORTS][NUM_VCS];
-  logic [NUM_PORTS-1:0] reservers [NUM_PORTS][NUM_VCS];  // who may hold the reservation, none if 0
+  logic [NUM_PORTS-1:0] reservers [NUM_PORTS][NUM_VCS];  // holder of the reservation, one-hot, none if 0
+  int        kept_age [NUM_PORTS][NUM_VCS];    // age kept with the reservation
+  int        turn [NUM_PORTS];                 // first input of each output's round robin
   int        cycle = 0;
   int        errors = 0;
   int        grants = 0;
@@ -90,6 +92,7 @@ module tb_allocator;
   logic      last_may [NUM_PORTS];
   logic      last_must [NUM_PORTS];
   logic      last_fresh [NUM_PORTS];
+  int        last_turn [NUM_PORTS];            // per output
 
   // returns and reloads of the cycle before, which the allocator has registered
   logic [NUM_VCS-1:0] late_credit [NUM_PORTS];
@@ -211,9 +214,9 @@ module tb_allocator;
       end
 
     // model update, in the order of the allocator
-    for (int i = 0; i < NUM_PORTS; i++)
-      if (last_valid[i] && grant_ok[i] && last_head[i] && reservers[last_out[i]][last_vc[i]][i])
-        reservers[last_out[i]][last_vc[i]] = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int w = 0; w < NUM_VCS; w++)
+        update_reservation(p, w);
     for (int i = 0; i < NUM_PORTS; i++)
       if (last_valid[i] && grant_ok[i]) begin
         if (last_tail[i])
@@ -222,21 +225,8 @@ module tb_allocator;
           owned[last_out[i]][last_vc[i]] = 1'b1;
           owner[last_out[i]][last_vc[i]] = i;
         end
+        turn[last_out[i]] = (i + 1) % NUM_PORTS;
       end
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int w = 0; w < NUM_VCS; w++)
-        if (reservers[p][w] == '0) begin
-          int oldest;
-          oldest = -1;
-          for (int i = 0; i < NUM_PORTS; i++)
-            if (last_valid[i] && !grant_ok[i] && last_head[i] && last_fresh[i] && last_out[i] == p && last_vc[i] == w
-                && last_age[i] > oldest)
-              oldest = last_age[i];
-          for (int i = 0; i < NUM_PORTS; i++)
-            if (last_valid[i] && !grant_ok[i] && last_head[i] && last_fresh[i] && last_out[i] == p && last_vc[i] == w
-                && last_age[i] == oldest)
-              reservers[p][w][i] = 1'b1;
-        end
     for (int i = 0; i < NUM_PORTS; i++) begin
       if (!last_valid[i])
         continue;
@@ -255,6 +245,51 @@ module tb_allocator;
     end
   endtask
 
+  // The oldest header refused in its epoch reserves the output VC, ties round robin, unless
+  // the holder's kept age is at least as old. A refused holder renews the kept age, and the
+  // holder's header grant ends the reservation.
+  task automatic update_reservation(input int p, input int w);
+    int best;
+    int holder;
+    int kept;
+    logic released;
+    best = -1;
+    holder = -1;
+    released = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++)
+      if (reservers[p][w][i])
+        holder = i;
+    kept = kept_age[p][w];
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (!last_valid[i] || !last_head[i] || last_out[i] != p || last_vc[i] != w)
+        continue;
+      if (grant_ok[i]) begin
+        if (i == holder)
+          released = 1'b1;
+        continue;
+      end
+      if (!last_fresh[i])
+        continue;
+      if (i == holder)
+        kept = last_age[i];
+      if (best < 0 || last_age[i] > last_age[best]
+          || (last_age[i] == last_age[best] && rank(i, last_turn[p]) < rank(best, last_turn[p])))
+        best = i;
+    end
+    if (best >= 0 && (holder < 0 || (best != holder && last_age[best] > kept))) begin
+      reservers[p][w] = NUM_PORTS'(1) << best;
+      kept_age[p][w] = last_age[best];
+    end
+    else if (released)
+      reservers[p][w] = '0;
+    else
+      kept_age[p][w] = kept;
+  endtask
+
+  function automatic int rank(input int i, input int first);
+    return i >= first ? i - first : i + NUM_PORTS - first;
+  endfunction
+
   // Records this cycle's requests and what the model expects of them.
   task automatic note_requests();
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -269,6 +304,8 @@ module tb_allocator;
       last_may[i] = eligible(i, 1'b0);
       last_must[i] = eligible(i, 1'b1);
     end
+    for (int o = 0; o < NUM_PORTS; o++)
+      last_turn[o] = turn[o];
   endtask
 
   // Credits, space and reloads of this cycle count from the cycle after next. A home agent's
@@ -522,6 +559,7 @@ module tb_allocator;
         blocked[o][v] = 1'b0;
         blocked_epoch[o][v] = 1'b0;
         reservers[o][v] = '0;
+        kept_age[o][v] = 0;
         stream_left[o][v] = 0;
         next_index[o][v] = 0;
         sent_index[o][v] = 0;
@@ -543,6 +581,8 @@ module tb_allocator;
     for (int i = 0; i < NUM_PORTS; i++) begin
       wins[i] = 0;
       last_valid[i] = 1'b0;
+      turn[i] = 0;
+      last_turn[i] = 0;
       requested_index[i] = -1;
       rewind_vc[i] = -1;
     end
@@ -841,7 +881,8 @@ module tb_allocator;
     if (sequence_answers != "111111111111")
       fail($sformatf("back-to-back requests of one output VC: answers %s", sequence_answers));
 
-    // a reservation of VC 3 stays while its input (2) is granted VC 2 of the same output
+    // a reservation of VC 3 stays while its input (2) is granted VC 2 of the same output, and a
+    // header of input 1 no older than the kept age cannot take it over
     reload_link(1, '0);
     idle(6);
     sequence_answers = "";
@@ -856,7 +897,7 @@ module tb_allocator;
         0: send(2, 3, 1, 0, 1'b1, 1'b1);
         1: send(2, 2, 1, 0, 1'b1, 1'b1);
         2: send(5, 3, 1, 0, 1'b0, 1'b1);
-        3: send(1, 3, 1, 200, 1'b1, 1'b1);
+        3: send(1, 3, 1, 0, 1'b1, 1'b1);
         4: send(2, 3, 1, 0, 1'b1, 1'b1);
         default: ;
       endcase
@@ -867,6 +908,66 @@ module tb_allocator;
     end
     if (sequence_answers != "101101")
       fail($sformatf("reservation next to a grant of its input: answers %s, expected 101101", sequence_answers));
+
+    // The holder (input 4) renews the kept age from 1 to 2 in the cycle in which input 3, tied
+    // at age 2 and first in the round robin, is refused beside it, so input 3 does not take the
+    // reservation over.
+    reload_link(1, '0);
+    idle(6);
+    step_begin();
+    send(0, 2, 1, 0, 1'b1, 1'b0);
+    step_end();
+    step_begin();
+    send(4, 2, 1, 1, 1'b1, 1'b1);
+    step_end();
+    idle(3);
+    step_begin();
+    send(4, 2, 1, 2, 1'b1, 1'b1);
+    send(3, 2, 1, 2, 1'b1, 1'b1);
+    step_end();
+    step_begin();
+    send(0, 2, 1, 0, 1'b0, 1'b1);
+    step_end();
+    step_begin();
+    send(4, 2, 1, 2, 1'b1, 1'b1);
+    send(3, 2, 1, 2, 1'b1, 1'b1);
+    step_end();
+    answers();
+    if (answer_of[4] != 1 || answer_of[3] != 0)
+      fail("tied header took the reservation over from its holder in the cycle of a renewal");
+
+    // The holder (input 5, kept age 1) is granted at age 3 while input 2 is refused at age 2.
+    // Input 2 is older than the kept age and takes the reservation over, so a header of input 1
+    // is refused on the free output VC.
+    step_begin();
+    send(0, 2, 1, 0, 1'b1, 1'b0);
+    step_end();
+    step_begin();
+    send(5, 2, 1, 1, 1'b1, 1'b1);
+    step_end();
+    step_begin();
+    send(0, 2, 1, 0, 1'b0, 1'b1);
+    step_end();
+    sequence_answers = "";
+    step_begin();
+    send(5, 2, 1, 3, 1'b1, 1'b1);
+    send(2, 2, 1, 2, 1'b1, 1'b1);
+    step_end();
+    for (int n = 0; n < 3; n++) begin
+      step_begin();
+      if (n == 0)
+        sequence_answers = {grant_ok[5] ? "1" : "0", grant_ok[2] ? "1" : "0"};
+      else
+        note_answer(n == 1 ? 1 : 2);
+      if (n == 0)
+        send(1, 2, 1, 0, 1'b1, 1'b1);
+      else if (n == 1)
+        send(2, 2, 1, 2, 1'b1, 1'b1);
+      step_end();
+    end
+    if (sequence_answers != "1001")
+      fail($sformatf("takeover in the cycle of the holder's grant: answers %s, expected 1001", sequence_answers));
+    $display("renewal and takeover of a reservation: %0d grants, %0d refusals", grants, refusals);
 
     // RESERVED from 4 to 6: no grant in the first cycle of the new copy, then the new reserve
     // with the pool closed
