@@ -152,11 +152,12 @@ $(B)/$(1)/route_eco.odb: $(B)/$(1)/route_eco.stamp
 # that it touched, then flavour swaps (flow/timing_eco.tcl).
 # A level may bring its own steps (flow/LEVEL/timing_eco.sh and .tcl).
 $(B)/$(1)/timing_eco.stamp: FORCE $(B)/$(1)/route_eco.odb
-	@scripts/stamp $$@ $$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) -- flow/platform.tcl flow/timing_eco.tcl $$(call timing_eco_script,$(1)) \
+	@scripts/stamp $$@ $$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS_$(1)) -- flow/platform.tcl flow/timing_eco.tcl $$(call timing_eco_script,$(1)) \
 	  $$(wildcard flow/$(1)/timing_eco.tcl) $$(SDC_$(1)) $(B)/$(1)/route_eco.odb
 
 $(B)/$(1)/timing_eco.odb: $(B)/$(1)/timing_eco.stamp
-	@$$(call run_tool,$(B)/$(1)/timing_eco.log,$$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) $$(call timing_eco_script,$(1)) $(B)/$(1))
+	@$$(call run_tool,$(B)/$(1)/timing_eco.log,$$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS_$(1)) \
+	  $$(call timing_eco_script,$(1)) $(B)/$(1))
 	@grep -E "^Timing ECO (check|route|off)" $(B)/$(1)/timing_eco.log
 
 $(B)/$(1)/final.stamp: FORCE $(B)/$(1)/timing_eco.odb

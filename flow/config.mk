@@ -68,3 +68,8 @@ ROUTE_ECO_router ?= 0
 # repairs one corner a session (flow/router/timing_eco.tcl, trial r26).
 TIMING_ECO_link_port ?= 1
 TIMING_ECO_router ?= 1
+
+# The sign-off reads the partition's port budgets from a register 11.5 ps
+# later than the flow's on its own extraction (lpB, 275.7 against 264.2 ps at
+# SS), so the partition's setup swaps work to 15 ps of slack.
+ECO_SETUP_MARGIN_PS_link_port ?= 15

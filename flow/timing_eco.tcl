@@ -11,13 +11,16 @@ source flow/platform.tcl
 #   setup    SS, func_full: setup by swaps to faster flavours on the failing
 #            paths, then slew by a faster flavour of each failing net's driver
 #   hold_shift  FF, scan_shift: hold by slower flavours on the failing paths
+# The setup margin is the level's own where the sign-off reads its port
+# budgets from a later mean clock arrival than the flow (ECO_SETUP_MARGIN_PS).
 #   hold_func   FF, func_full: the same for the functional hold
 #   check_full, check_half  SS: the setup that the hold swaps left
 # The swaps of each step go to a list in the build folder.
 set step $::env(ECO_STEP)
 set eco_in $::env(ECO_IN)
 set spef $out/timing_eco.spef
-set setup_margin 5.0
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne "" ?
+                         $::env(ECO_SETUP_MARGIN_PS) : 5.0}]
 set hold_margin 3.0
 
 # Flavours from the slowest to the fastest, by master name suffix
@@ -392,9 +395,11 @@ switch $step {
   }
   repair_shift {
     # PHYSICAL REPAIR, SHIFT
-    # FF, scan_shift: hold, with the shift period's room for setup.
-    load_stage $out/timing_eco_func.odb ff
-    edit_session scan_shift ff
+    # Both corners, scan_shift: hold, with the shift period's room for setup.
+    # A scan input missed hold at SS alone (lpB, scan_in[1]), since the shift
+    # budgets count from the clock's mean arrival, which moves with the corner.
+    load_stage_corners $out/timing_eco_func.odb
+    edit_session scan_shift {ss ff}
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
     legalise_new_cells
     report_state "after repair, FF scan_shift"

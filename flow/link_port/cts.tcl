@@ -37,10 +37,22 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
   set loads [get_pins -of_objects $gated_net -filter "direction == input"]
   set count [llength $loads]
-  if {$count <= 40} {
+  # A link-clock gate is cloned above 24 registers, since an ICGx5 alone on
+  # the rx snapshot's 32 gave 62 ps of clock slew at TT against 60 ps (lpB),
+  # and a subtree under it made the tx word late at its port (lpC).
+  set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks] \
+    {get_property $clock name}]
+  if {"core_clk" in $clocks} {
+    set limit 40
+    set most 32
+  } else {
+    set limit 24
+    set most 24
+  }
+  if {$count <= $limit} {
     continue
   }
-  set parts [expr {int(ceil($count / 32.0))}]
+  set parts [expr {int(ceil($count / double($most)))}]
   set size [expr {int(ceil($count / double($parts)))}]
   set items {}
   foreach load $loads {
