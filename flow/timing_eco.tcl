@@ -373,7 +373,7 @@ switch $step {
     # PHYSICAL REPAIR, FUNCTIONAL
     # Both corners, func_full, on the extracted wires of the routed database:
     # the hold buffers that select found come off, repeaters go on the nets
-    # over their slew limit, and hold is repaired at FF. The nets and cells as
+    # over their slew limit, setup is repaired at SS and hold at FF. The nets and cells as
     # they were are kept for the route step.
     load_stage_corners $eco_in
     edit_session func_full {ss ff}
@@ -388,6 +388,11 @@ switch $step {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 10 -max_wire_length 150
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+    # Setup misses that no flavour swap can mend, such as a scan stitch that
+    # loads a port's driver (reg_rdata[16], -52 ps in lpC), are repaired
+    # before hold.
+    repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
     legalise_new_cells
     report_state "after repair, func_full"
