@@ -100,3 +100,8 @@ r29,router,checks,a97a0b3,-41.1,,-49.5,,,,flat timing FAIL; clock tree FAIL (ske
 r30,link_port,signoff,b5570fc,2.8,,-4.5,,0,,trial lp30: partition tree shortened (core regs 203.1-282.8 ps SS); SIGNOFF FAIL slack only (hold -2.3 ps SS shift 1 endpoint; -4.5 ps FF shift 3 endpoints at replay macro wdata)
 r30,link_port,signoff,a494786,-3.2,,-4.2,,0,4352.9,trial lp31: macro drivers and slot trees out; route 7713 s; SIGNOFF FAIL slack (setup -3.2 ps 12 endpoints macro wdata; hold -4.2 ps SS shift) clocks (clock slew 86 ps TT on 1317 pins) record (cell area)
 r30,router,cts,d9a7db1,,,,,,,trials t30-t34 tree stage only: u_port0 mean 745 -> 630 ps; root tree 654-715 ps; not routed
+r31,link_port,signoff,7203fc0,-6.2,,-1.0,,0,4432.4,trial lp32: the partition tree of the last session routed (route 1689 s); SIGNOFF FAIL slack (sw_grant_valid into its grant register) and record (cell area)
+r31,link_port,signoff,64dabf9,-6.2,,-1.7,,0,4453.7,trial lpB: mended RTL; SIGNOFF FAIL slack (12 endpoints sw_flit_in into replay write data; SS shift hold scan_in[1]) and clocks (rx snapshot gate 62.4 ps TT on 14 pins); flow's ECO check +5.2 ps
+r31,link_port,signoff,970a713,-0.7,,6.5,,0,4453.7,trial lpC: link-clock gates cloned above 24; ECO setup margin 15 ps; shift hold repair at SS too; SIGNOFF FAIL slack only (sw_grant_ok 2 endpoints)
+r31,link_port,signoff,923b3e3,-3.6,,6.6,,0,4453.9,trial lpD: timing ECO with setup repair on lpC's route; SIGNOFF FAIL slack only (sw_grant_ok 2 endpoints); flow reads +7.9 ps; IR 1.141%; utilization 51.7%
+r31,router,grt,64dabf9,-139.7,-57230.8,-303.1,,,,trial t35: mended allocator on lp32's partition views to the global route; 53059 cells; top registers 869 ps behind the root against 310 ps at u_port3's pin; stopped

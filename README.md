@@ -42,45 +42,51 @@ top's setup to -23.8 ps, meets the port skew and cuts the slew misses to 25
 pins; its top gives SIGNOFF FAIL only because its build folder holds no
 sign-off run of the partition (group `levels`) and the port skew's pending
 row is no longer needed. The commits after r29 shorten the partition's
-clock tree and bypass the top's root chain (runs/r30_partition_tree.rst):
-in trials the partition's core registers moved from 316 to 354 ps behind
-its clock pin to 203 to 283 ps, and the partitions' means at the top's
-tree stage from 745 to 630 ps. No full build has run them yet. The
-partition's routed trials gave SIGNOFF FAIL: lp30 on hold alone (2.3 and
-4.5 ps on four endpoints), lp31 on setup (3.2 ps at a macro's write data),
-hold (4.2 ps), clock slew (1,317 pins, from taking out the slot gates'
-small trees, which commit a91e881 keeps again) and the recorded cell area.
-HEAD's partition tree has not run routed; the partition's passing figures
-below are those of its tree before these commits.
+clock tree and bypass the top's root chain (runs/r30_partition_tree.rst).
+
+Commit 64dabf9 mends three faults found at the router's ports
+(runs/r31_rtl_mends.rst): an output VC's reservation handed between two
+inputs while a third header starved, links that never came up after
+functional use of scan mode or after a partner's power-up with the epoch
+that the router had recorded, and `make signoff`, which exited 0 whatever
+the verdicts (commit 5094d4c). **The top has not been laid out with the
+mended RTL**, so the top's figures below are r29's, on the RTL before it.
+The partition was laid out with it four times. The last, trial lpD (the
+tree of commit 970a713 and the timing ECO of commit 923b3e3, which is
+HEAD's partition flow), gives SIGNOFF FAIL on one group: setup misses by
+3.6 ps at SS on the two grant inputs, whose budget the sign-off counts
+from a register 11.5 ps later than the flow does. Its clock slew, hold and
+every other group pass.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
 uncertainty, hold also at FF, with the routed databases and their SPEF. The
-partition's figures come from r27, `make signoff NUM_THREADS=8` in a clean
-checkout of commit 2150bc6, which repeated r22 figure for figure, and r28
-repeated them. The top's come from r28: commit fdaee7b, built from its grid
+partition's figures come from trial lpD (r31) on the current RTL and flow
+where the run column names it, and otherwise from r27, `make signoff
+NUM_THREADS=8` in a clean checkout of commit 2150bc6 (which repeated r22
+figure for figure, as r28 repeated r27), on the RTL and tree before the
+commits after r29. The top's come from r28: commit fdaee7b, built from its grid
 stage on in a copy of r27's build folder (the content stamps kept the rest),
 with the row-end straps, the setup-only global route and the timing ECO's
 closing round, and from r29, which ran the closing round again on r28's
 first round with commits 163e832 (hold chains at endpoints) and a97a0b3
 (runs/r29_closing_estimate.rst); r28's figures stand beside them where they
-differ. The partition's figures are those of its tree before commit
-b5570fc.
+differ.
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 28 groups | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | r29 |
-| setup, every mode, SS | 0 | +2.1 ps | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | r29 |
-| hold, every mode, SS and FF | 0 | +2.2 ps | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | r29 |
+| sign-off command | SIGNOFF PASS | FAIL, 27 groups pass, `slack` fails (r27: PASS, 28 groups) | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | lpD, r29 |
+| setup, every mode, SS | 0 | -3.6 ps (2 endpoints, led by `sw_grant_ok` into its grant register) | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | lpD, r29 |
+| hold, every mode, SS and FF | 0 | +6.6 ps | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | lpD, r29 |
 | port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew met (r28: 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF) | r29 |
-| slew, capacitance, fanout | limits of the kit | met | 25 pins over 0.32 ns at SS (worst 0.349 ns; r28: 30, 0.345 ns) | r29 |
+| slew, capacitance, fanout | limits of the kit | met; clock slew 50.0 ps at most | 25 pins over 0.32 ns at SS (worst 0.349 ns; r28: 30, 0.345 ns) | lpD, r29 |
 | core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted (r28: 413.7 / 819.0 ps) | r29 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 0.941% (sign-off IR group) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
+| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpD; r27: 0.941%) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
-| partition utilization, routed | 53%, within one point | 52.3% | (none) | r27, r28 |
+| partition utilization, routed | 53%, within one point | 51.7% (lpD; r27: 52.3%) | (none) | lpD, r27 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
 | DRC, LVS | clean | clean | clean | r27, r28 |
 | detailed-route markers | none | 0 | 0 | r27, r28 |
@@ -92,7 +98,7 @@ b5570fc.
 | header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
 | coverage, lines and branches | 90% | 100% and 100% | 100% and 99.82% | r27 |
 | mutants killed, all and control | the limits' share | 90% and 95% | 100% and 100% | r27 |
-| cells | estimate 20,000 and 18,000 | 26,050 | 48,246 of its own | r27 |
+| cells | estimate 20,000 and 18,000 | 25,898 (lpD) | 48,246 of its own (53,059 in t35's synthesis with the mended allocator) | lpD, r27 |
 | `make signoff`, empty build folder to the last check | timed | 5 h 46 min in two invocations, the first killed for memory in the top's route (about 5 h 33 min without it) | r27 |
 
 The rate switch ran on r27's netlists with SDF at SS and FF, after `make
@@ -104,20 +110,31 @@ repeated.
 Closed:
 * The specification, the review tables and both Murphi models (`make
   model`).
-* The RTL, frozen at commit 009dcd0 (run r12), changed once since in the
-  link reset for a failing gate-level run (commit 41210d4).
+* The RTL, frozen at commit 009dcd0 (run r12), changed since in the link
+  reset for a failing gate-level run (commit 41210d4) and in the allocator's
+  reservation and the link epochs (commit 64dabf9, runs/r31_rtl_mends.rst).
 * The testbench with its reference model (twelve runs), its coverage and
-  mutants, and the allocator's unit benches.
+  mutants, and the unit benches of the allocator, the link pair and the
+  bench's own models.
 * The flow from synthesis to GDS for both levels, with a routing ECO and a
   timing ECO stage after routing, content stamps, and a database saved
   after each stage.
-* `link_port`: SIGNOFF PASS (r22, repeated by r27 and r28).
+* `link_port` on the RTL before commit 64dabf9: SIGNOFF PASS (r22, repeated
+  by r27 and r28).
 * The top: placement, routing, DRC and LVS, the PHY port budgets, the clock
   slew limit, port buffers, the band cut, the scan flush and the rate-switch
   simulation at SS and FF.
 * The hand-off views (`make handoff`) and the integration notes.
 
 Open (each in `signoff/pending`):
+* `link_port` on the current RTL and flow: setup -3.6 ps at SS on the two
+  grant inputs (trial lpD). The flow reads +7.9 ps there, because the
+  sign-off's extraction puts the register from which the port budgets
+  count 11.5 ps later. The path holds two hold buffers and has 22.3 ps of
+  hold left in the flow (TT, scan_shift). Taking the hold buffers off every
+  path under 15 ps before the repair (206 of them) left -0.2 ps in the flow
+  (trial lpE, not signed off); the grant registers' clock and a hold buffer
+  of the grant inputs are the next places to look.
 * The top's setup, hold and slew after its timing ECO (r29). The closing
   round's sessions now estimate the wires of the nets that they change and
   see the last -19.5 ps of setup that their repair cannot mend. The
@@ -146,9 +163,26 @@ Open (each in `signoff/pending`):
   (runs/trials/regrid_ir.sh). The timer drops the trace's activity on
   about 5% of the placed top's pins, mostly inputs fed from partition
   outputs, which then count as idle, so the figure reads slightly low.
+* The top has not been laid out with the RTL of commit 64dabf9. Trial t35
+  (the top to its global route on the partition views of the RTL before
+  it) read -139.7 ps of setup: with the partitions' shorter trees the
+  top's own registers stand over 500 ps behind the partitions' clock pins
+  on the global route's wires (runs/r31_rtl_mends.rst).
+* The allocator's mend adds one gate level to the path into its grant
+  register, the top's worst setup path (+15 ps in a synthesis of the
+  allocator alone). Once every waiting header's age has reached 255, ties
+  never take a reservation over, so the hand-off among equally old headers
+  is possible again; it needs waits of over 4,000 cycles and is not
+  tested.
 * The link model leaves out traffic in both directions and four VCs, and
   neither Murphi model proves liveness as a temporal property (plan,
-  "Protocol models").
+  "Protocol models"). The link model's check took 280 s of its 300 s
+  budget. It lets an end that powered up with its old epoch run briefly on
+  the partner's old words, where it takes acks of flits that the partner
+  never accepted and drops a credit that would take a count below zero; the
+  RTL's 8-bit count wraps instead until the end resets. The interface
+  assumes that a link delivers an all-zero word only from a partner in
+  reset, and spurious zero words are not modelled.
 
 ## Running it
 
@@ -169,8 +203,8 @@ verdict's cases,
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean checkout of commit 17189a8 with an empty HOME and 8 threads it
-took 11 minutes 47 seconds (14 steps passed).
+On a clean checkout of commit 970a713 with an empty HOME and 8 threads it
+took 17 minutes 35 seconds (15 steps passed) beside two partition runs.
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
