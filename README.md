@@ -76,7 +76,7 @@ differ.
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | FAIL, 27 groups pass, `slack` fails (r27: PASS, 28 groups) | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | lpD, r29 |
+| sign-off command | SIGNOFF PASS | FAIL, 27 groups pass, `slack` fails; with the pending row `link_port:slack` the group reads OPEN (r27: PASS, 28 groups) | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | lpD, r29 |
 | setup, every mode, SS | 0 | -3.6 ps (2 endpoints, led by `sw_grant_ok` into its grant register) | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | lpD, r29 |
 | hold, every mode, SS and FF | 0 | +6.6 ps | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | lpD, r29 |
 | port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew met (r28: 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF) | r29 |
