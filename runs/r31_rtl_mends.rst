@@ -127,6 +127,20 @@ paths before the repair failed: every path under 15 ps (lpE, 206 buffers,
 committed. lpD stands as the partition's figure of record, in the pending
 row ``link_port:slack``.
 
+Trial lpG took lpD's timing ECO database and removed by hand the last hold
+buffer on each grant input (``hold5737`` of ``sw_grant_ok``'s two and
+``hold4492``, ``sw_grant_valid``'s only one), then routed the touched nets
+again and ran the final stage and the sign-off
+(``runs/trials/grant_hold_eco.tcl``). Setup reads +4.1 ps and hold +6.8 ps,
+and every group passes but ``slack``, which fails only because the pending
+row ``link_port:slack`` no longer has a miss under it::
+
+   fail pending/*: nothing fails under the pending row link_port:slack: remove the row
+   figures: ... setup_slack_ns=0.004095 hold_slack_ns=0.006793 ...
+
+This is not yet a step of the flow, so ``make`` still gives lpD; the row
+stays until the timing ECO does it.
+
 The top, trial t35
 ------------------
 

@@ -133,8 +133,10 @@ Open (each in `signoff/pending`):
   count 11.5 ps later. The path holds two hold buffers and has 22.3 ps of
   hold left in the flow (TT, scan_shift). Taking the hold buffers off every
   path under 15 ps before the repair (206 of them) left -0.2 ps in the flow
-  (trial lpE, not signed off); the grant registers' clock and a hold buffer
-  of the grant inputs are the next places to look.
+  (trial lpE, not signed off). Taking off by hand the last hold buffer on
+  each grant input of lpD (trial lpG, `runs/trials/grant_hold_eco.tcl`)
+  gave +4.1 ps of setup and +6.8 ps of hold, with every other group passing;
+  the timing ECO does not do it yet.
 * The top's setup, hold and slew after its timing ECO (r29). The closing
   round's sessions now estimate the wires of the nets that they change and
   see the last -19.5 ps of setup that their repair cannot mend. The
