@@ -51,12 +51,14 @@ functional use of scan mode or after a partner's power-up with the epoch
 that the router had recorded, and `make signoff`, which exited 0 whatever
 the verdicts (commit 5094d4c). **The top has not been laid out with the
 mended RTL**, so the top's figures below are r29's, on the RTL before it.
-The partition was laid out with it four times. The last, trial lpD (the
-tree of commit 970a713 and the timing ECO of commit 923b3e3, which is
-HEAD's partition flow), gives SIGNOFF FAIL on one group: setup misses by
-3.6 ps at SS on the two grant inputs, whose budget the sign-off counts
-from a register 11.5 ps later than the flow does. Its clock slew, hold and
-every other group pass.
+The partition was laid out with it in trials lpB and lpC, and lpD ran the
+timing ECO of commit 923b3e3 on lpC's route (lpC's tree is that of commit
+970a713, so lpD is HEAD's partition flow). lpD gives SIGNOFF FAIL on one
+group: setup misses by 3.6 ps at SS on the two grant inputs, whose budget
+the sign-off counts from a register 11.5 ps later than the flow does. Its
+clock slew, hold and every other group pass. With the last hold buffer of
+each grant input taken off by hand (trial lpG) setup and hold are met;
+the flow does not do that yet.
 
 ## Targets and results
 
