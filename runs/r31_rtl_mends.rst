@@ -173,7 +173,10 @@ What failed or was not run
 * The timing ECO's log still labels the shift repair "FF scan_shift",
   though it now repairs both corners.
 
-The routed partition of lpD is drawn in ``runs/pictures/link_port_lpD.png``.
+The routed partition of lpD is drawn in ``runs/pictures/link_port_lpD.png``
+and that of lpG in ``runs/pictures/link_port_lpG.png``; t35's placed top,
+with lp32's partitions drawn from their final DEF, in
+``runs/pictures/router_t35_place.png``.
 * The edge counts of the link resets in the interface's "Resets" table
   were read from the RTL and checked in a simulation of ``link_reset``
   with the tx word register written as in ``tx_link``; that simulation is

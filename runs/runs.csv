@@ -106,3 +106,4 @@ r31,link_port,signoff,970a713,-0.7,,6.5,,0,4453.7,trial lpC: link-clock gates cl
 r31,link_port,signoff,923b3e3,-3.6,,6.6,,0,4453.9,trial lpD: timing ECO with setup repair on lpC's route; SIGNOFF FAIL slack only (sw_grant_ok 2 endpoints); flow reads +7.9 ps; IR 1.141%; utilization 51.7%
 r31,router,grt,64dabf9,-139.7,-57230.8,-303.1,,,,trial t35: mended allocator on lp32's partition views to the global route; 53059 cells; top registers 869 ps behind the root against 310 ps at u_port3's pin; stopped
 r31,link_port,signoff,0f5af1d,4.1,,6.8,,0,4453.7,trial lpG: lpD with the last hold buffer of each grant input removed by hand (runs/trials/grant_hold_eco.tcl); slack fails only on its pending row no longer needed; every other group passes
+r31,link_port,timing_eco,970a713,-0.2,,24.7,,0,,trial lpE (not committed): every hold buffer on setup paths under 15 ps taken off before the repair (206); flow's ECO check -0.2 ps against lpD's +7.9; stopped before sign-off; lpF (inputs only) selected the same 206 and was stopped
