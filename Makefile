@@ -158,7 +158,7 @@ $(B)/$(1)/timing_eco.stamp: FORCE $(B)/$(1)/route_eco.odb
 $(B)/$(1)/timing_eco.odb: $(B)/$(1)/timing_eco.stamp
 	@$$(call run_tool,$(B)/$(1)/timing_eco.log,$$(call repair_env,$(1)) TIMING_ECO=$$(TIMING_ECO_$(1)) ECO_SETUP_MARGIN_PS=$$(ECO_SETUP_MARGIN_PS_$(1)) \
 	  $$(call timing_eco_script,$(1)) $(B)/$(1))
-	@grep -E "^Timing ECO (check|route|off)" $(B)/$(1)/timing_eco.log
+	@grep -E "^Timing ECO (check|route|unbuffer|off)" $(B)/$(1)/timing_eco.log
 
 $(B)/$(1)/final.stamp: FORCE $(B)/$(1)/timing_eco.odb
 	@scripts/stamp $$@ $$(call flow_env,$(1)) -- flow/platform.tcl flow/final.tcl $(B)/$(1)/timing_eco.odb

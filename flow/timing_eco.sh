@@ -24,5 +24,16 @@ run() {
 
 # Physical repair on the routed wires, then one route of the touched nets
 run "$out/route_eco.odb" extract select repair_func repair_shift route
-# Flavour swaps on the new wires, then the setup that they leave
-run "$out/timing_eco_route.odb" extract setup hold_shift hold_func check_full check_half
+# Flavour swaps on the new wires
+run "$out/timing_eco_route.odb" extract setup hold_shift hold_func
+# The last hold buffer of input paths under the setup margin, where every
+# corner and mode leaves it room, then the setup that all the steps leave
+rm -f "$out"/timing_eco_room_*.txt
+rooms=""
+for corner in ss tt ff; do
+  for mode in func_full func_half scan_shift; do
+    rooms="$rooms room_${corner}_$mode"
+  done
+done
+run "$out/timing_eco_swaps.odb" inputs $rooms unbuffer
+run "$out/timing_eco.odb" extract check_full check_half

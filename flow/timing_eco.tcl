@@ -14,7 +14,17 @@ source flow/platform.tcl
 # The setup margin is the level's own where the sign-off reads its port
 # budgets from a later mean clock arrival than the flow (ECO_SETUP_MARGIN_PS).
 #   hold_func   FF, func_full: the same for the functional hold
+#   inputs   SS, func_full: the input paths still under the setup margin
+#            after the swaps, and the last hold buffer on each
+#   room_CORNER_MODE  each corner and mode: whether the hold slack through
+#            such a buffer exceeds its delay by the hold margin
+#   unbuffer the buffers with room at every corner and mode come off, and
+#            the nets that they touched are routed again
 #   check_full, check_half  SS: the setup that the hold swaps left
+# Input paths take the last step because the sign-off counts their budgets
+# from a later register than the flow (lpD: 11.5 ps), so they can fail there
+# with setup left in the flow, while a hold buffer added at an earlier stage
+# may no longer be needed once every wire is final.
 # The swaps of each step go to a list in the build folder.
 set step $::env(ECO_STEP)
 set eco_in $::env(ECO_IN)
@@ -22,6 +32,9 @@ set spef $out/timing_eco.spef
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne "" ?
                          $::env(ECO_SETUP_MARGIN_PS) : 5.0}]
 set hold_margin 3.0
+# The corners and modes in which an input path's hold buffer needs room
+set room_steps {ss func_full ss func_half ss scan_shift tt func_full tt func_half tt scan_shift
+                ff func_full ff func_half ff scan_shift}
 
 # Flavours from the slowest to the fastest, by master name suffix
 set flavours {R L SL}
@@ -350,6 +363,29 @@ proc read_names {name} {
   return $names
 }
 
+# The nets without wires are routed; every net gets new guides, since the
+# incremental global route cannot start from a routed database (GRT-0703),
+# and the detailed route keeps the wires that stand.
+proc route_again {label} {
+  global out
+  global_route -congestion_report_file $out/timing_eco_congestion.rpt
+  filler_placement [fill_cell_masters]
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $out/timing_eco_drc.rpt -or_seed 1 -droute_end_iter 8 -verbose 1
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+  set report [open $out/timing_eco_drc.rpt]
+  puts "Timing ECO $label: [regexp -all {violation type:} [read $report]] markers after the route"
+  close $report
+  check_antennas -report_file $out/timing_eco_antennas.rpt
+  if {[file size $out/timing_eco_antennas.rpt] > 0} {
+    error "antenna violations remain, see $out/timing_eco_antennas.rpt"
+  }
+  check_supplies -cells
+}
+
 switch $step {
   select {
     # The hold buffers on the setup paths that fail at SS, one corner loaded
@@ -412,10 +448,7 @@ switch $step {
   }
   route {
     # ROUTE
-    # Every net whose pins changed in the edit steps loses its wires. The
-    # incremental global route cannot start from a routed database
-    # (GRT-0703), so every net gets new guides, and the detailed route keeps
-    # the wires that stand.
+    # Every net whose pins changed in the edit steps loses its wires.
     load_stage $out/timing_eco_shift.odb
     set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
     set block [ord::get_db_block]
@@ -432,22 +465,7 @@ switch $step {
       }
     }
     puts "Timing ECO route: $destroyed nets to route again"
-    global_route -congestion_report_file $out/timing_eco_congestion.rpt
-    filler_placement [fill_cell_masters]
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $out/timing_eco_drc.rpt -or_seed 1 -droute_end_iter 8 -verbose 1
-    if {![design_is_routed]} {
-      error "unrouted nets remain"
-    }
-    set report [open $out/timing_eco_drc.rpt]
-    puts "Timing ECO route: [regexp -all {violation type:} [read $report]] markers after the route"
-    close $report
-    check_antennas -report_file $out/timing_eco_antennas.rpt
-    if {[file size $out/timing_eco_antennas.rpt] > 0} {
-      error "antenna violations remain, see $out/timing_eco_antennas.rpt"
-    }
-    check_supplies -cells
+    route_again route
     stage_done timing_eco_route
   }
   extract {
@@ -485,6 +503,76 @@ switch $step {
     fix_slew hold_func
     report_state "after, FF func_full"
     write_swaps hold_func
+    stage_done timing_eco_swaps
+  }
+  inputs {
+    # The last hold buffer, nearest the endpoint, on the worst setup path
+    # from an input port to each endpoint under the setup margin
+    timing_session $out/timing_eco_swaps.odb ss func_full
+    set handle [open $out/timing_eco_input_holds.txt w]
+    puts $handle "# last hold buffer on input paths under $setup_margin ps at SS, func_full"
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+      if {[launch_register $path] ne ""} {
+        continue
+      }
+      set start [sta::sta_to_db_pin [get_property $path startpoint]]
+      if {$start ne "NULL" && $start ne ""} {
+        # an ITerm: the path starts at a cell, not at a port
+        continue
+      }
+      set holds {}
+      foreach inst [path_cells $path] {
+        if {[string match hold* [$inst getName]]} {
+          lappend holds [$inst getName]
+        }
+      }
+      if {[llength $holds] > 0 && [lindex $holds end] ni $names} {
+        lappend names [lindex $holds end]
+        puts $handle [lindex $holds end]
+      }
+    }
+    close $handle
+    puts "Timing ECO inputs: [llength $names] hold buffers on input paths under $setup_margin ps: $names"
+  }
+  unbuffer {
+    # The input paths' hold buffers that every room step allowed come off,
+    # and the nets that they touched are routed again.
+    load_stage $out/timing_eco_swaps.odb
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+    set names [read_names timing_eco_input_holds]
+    foreach {corner mode} $::room_steps {
+      set refused [read_names timing_eco_room_${corner}_$mode]
+      set kept {}
+      foreach name $names {
+        if {$name ni $refused} {
+          lappend kept $name
+        }
+      }
+      set names $kept
+    }
+    puts "Timing ECO unbuffer: [llength $names] hold buffers come off: $names"
+    if {[llength $names] > 0} {
+      set block [ord::get_db_block]
+      set touched {}
+      foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [[$iterm getNet] getName]
+          }
+        }
+      }
+      remove_fillers
+      # remove_buffers with no name strips every buffer, the tree too.
+      remove_buffers {*}$names
+      foreach name $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      route_again unbuffer
+    }
     stage_done timing_eco
   }
   check_full - check_half {
@@ -501,5 +589,29 @@ switch $step {
         error [format "timing ECO: the hold swaps took setup from %.1f to %.1f ps" $left $wns]
       }
     }
+  }
+  default {
+    if {![regexp {^room_(ss|tt|ff)_(func_full|func_half|scan_shift)$} $step -> corner mode]} {
+      error "timing ECO: no step $step"
+    }
+    # A buffer stays where the hold slack through its output, less its
+    # slower edge's delay, falls under the hold margin in this corner and mode.
+    timing_session $out/timing_eco_swaps.odb $corner $mode
+    set handle [open $out/timing_eco_room_${corner}_$mode.txt w]
+    puts $handle "# input-path hold buffers without hold room at $corner, $mode"
+    foreach name [read_names timing_eco_input_holds] {
+      set delay 0.0
+      foreach edge [get_timing_edges -of_objects [get_cells $name]] {
+        set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+      }
+      set slack [get_property [get_pins $name/Y] slack_min]
+      set room [expr {$slack - $delay}]
+      puts [format "Timing ECO room %s %s: %s hold slack %.1f ps, delay %.1f ps, %s" $corner $mode $name $slack $delay \
+        [expr {$room >= $hold_margin ? "comes off" : "stays"}]]
+      if {$room < $hold_margin} {
+        puts $handle $name
+      }
+    }
+    close $handle
   }
 }

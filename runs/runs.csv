@@ -107,3 +107,5 @@ r31,link_port,signoff,923b3e3,-3.6,,6.6,,0,4453.9,trial lpD: timing ECO with set
 r31,router,grt,64dabf9,-139.7,-57230.8,-303.1,,,,trial t35: mended allocator on lp32's partition views to the global route; 53059 cells; top registers 869 ps behind the root against 310 ps at u_port3's pin; stopped
 r31,link_port,signoff,0f5af1d,4.1,,6.8,,0,4453.7,trial lpG: lpD with the last hold buffer of each grant input removed by hand (runs/trials/grant_hold_eco.tcl); slack fails only on its pending row no longer needed; every other group passes
 r31,link_port,timing_eco,970a713,-0.2,,24.7,,0,,trial lpE (not committed): every hold buffer on setup paths under 15 ps taken off before the repair (206); flow's ECO check -0.2 ps against lpD's +7.9; stopped before sign-off; lpF (inputs only) selected the same 206 and was stopped
+r32,link_port,signoff,2f5b9d6,4.1,,6.8,,0,4453.7,trial lpH: the timing ECO's input-path hold step (inputs room unbuffer) on lpD's route; it took off the 2 buffers of lpG; SIGNOFF PASS 28 groups with the pending row link_port:slack removed
+r32,router,cts,2f5b9d6,-331.6,,,,,,trial t36: far-register bound 250 um from t35's placement; 40 registers incl. 3 east ones on the west branch behind a BUFx4 (263 ps slew); 10140 hold buffers; stopped after the tree stage
