@@ -109,3 +109,4 @@ r31,link_port,signoff,0f5af1d,4.1,,6.8,,0,4453.7,trial lpG: lpD with the last ho
 r31,link_port,timing_eco,970a713,-0.2,,24.7,,0,,trial lpE (not committed): every hold buffer on setup paths under 15 ps taken off before the repair (206); flow's ECO check -0.2 ps against lpD's +7.9; stopped before sign-off; lpF (inputs only) selected the same 206 and was stopped
 r32,link_port,signoff,2f5b9d6,4.1,,6.8,,0,4453.7,trial lpH: the timing ECO's input-path hold step (inputs room unbuffer) on lpD's route; it took off the 2 buffers of lpG; SIGNOFF PASS 28 groups with the pending row link_port:slack removed
 r32,router,cts,2f5b9d6,-331.6,,,,,,trial t36: far-register bound 250 um from t35's placement; 40 registers incl. 3 east ones on the west branch behind a BUFx4 (263 ps slew); 10140 hold buffers; stopped after the tree stage
+r32,router,cts,2f5b9d6,-17.2,,-128.5,,,,trial t37: west registers only on the far branch and root chains ahead of the root buffers; root balance to 609.0 ps (t35 639.7); 84 hold buffers at the tree stage (t35 2471)

@@ -351,7 +351,7 @@ clock_trunk $scan_net [net_loads $scan_net] $scan_start scan_trunk
 detailed_placement
 
 # ROOT BALANCE
-# A chain of BUFx4 behind each root buffer, and ahead of each early partition
+# A chain of BUFx4 ahead of each root buffer, and ahead of each early partition
 # pin, brings the mean arrival of the top's ungated registers, of the cfg
 # registers and of each partition's registers (its pin and its own
 # insertion) to that of the latest, in up to three passes.
@@ -415,11 +415,16 @@ proc timing_with_tree {} {
 # the AXI pins at the west edge, some 360 um from the root. The register
 # tree reached them through two wire repeaters, and they arrived 120 ps after
 # the other top registers (trial r23: 948.6 to 960.3 ps against about
-# 830 ps). Every register on the core root that stands more than 400 um of
-# wire from it, which only those do, moves to a buffer of its own at their
+# 830 ps). Every register on the core root that stands west of it and more
+# than 250 um of wire from it, which only those do, moves to a buffer of its own at their
 # middle, fed from the end of the divider's trunk, which already crosses the
 # band to the west. The root balance then delays that branch like a root's,
-# and CTS buffers left without loads are removed.
+# and CTS buffers left without loads are removed. At a bound of 400 um the
+# 37 such registers of trial t35 (346 to 376 um away) stayed on the tree,
+# 125 ps after the root's mean at this stage and 220 ps after it at the
+# global route, where they launched most setup misses. The east registers
+# below have a rule of their own: taken onto this branch, three of them
+# stood 600 ps of wire from its buffer (trial t36).
 # The tree buffers above the given nets that are left without a load go,
 # up to the first that still drives one; the count is returned.
 proc remove_empty_branches {nets} {
@@ -464,7 +469,7 @@ set far_x 0.0
 set far_y 0.0
 foreach item [core_root_registers] {
   lassign $item pin x y
-  if {abs($x - $root_x) + abs($y - $root_y) > 400.0} {
+  if {$x < $root_x && abs($x - $root_x) + abs($y - $root_y) > 250.0} {
     lappend far_loads $pin
     set far_x [expr {$far_x + $x}]
     set far_y [expr {$far_y + $y}]
@@ -538,8 +543,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     for {set i 0} {$i < $count} {incr i} {
       incr chains
       if {[string match clock_root_* $branch]} {
-        set net [get_nets -of_objects [get_pins -of_objects [get_cells $branch] -filter "direction == output"]]
-        insert_clock_buffer $net [net_loads $net] clock_chain_$chains $chain_master [instance_location [get_cells $branch]]
+        # The chain goes ahead of the root buffer, which keeps driving its
+        # loads: behind it, a BUFx4 drove the 40 registers of the west
+        # branch into 263 ps of slew (trial t36).
+        set pin [get_pins -of_objects [get_cells $branch] -filter "direction == input"]
+        set net [get_nets -of_objects $pin]
+        insert_clock_buffer $net [list $pin] clock_chain_$chains $chain_master [instance_location [get_cells $branch]]
       } else {
         set pin [get_pins $branch]
         set net [get_nets -of_objects $pin]

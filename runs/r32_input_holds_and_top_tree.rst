@@ -1,0 +1,109 @@
+r32 Input-path hold buffers in the timing ECO; the top's far registers
+=====================================================================
+
+The partition's timing ECO takes off, as a scripted step, the hold buffer
+that trial lpG had removed by hand, and the partition gives SIGNOFF PASS on
+the current RTL (trial lpH). The top's clock tree was traced on trial t35's
+tree and global route, and two changes to its tree stage were tried from
+t35's placement (trials t36 and t37). No full build of the top has run on
+the current RTL; the figures below name the run that made them.
+
+Partition: input paths' hold buffers (lpH)
+------------------------------------------
+
+In lpD the two grant inputs read +7.9 ps of setup in the flow and -3.6 ps
+at sign-off, whose input budgets count from a register 11.5 ps later than
+the flow's. Each path still held a hold buffer from an earlier stage with
+22 ps or more of hold left at every corner. The timing ECO now ends with
+three steps (flow/timing_eco.tcl, flow/timing_eco.sh):
+
+* ``inputs``: at SS, func_full, the worst setup path from an input port to
+  each endpoint under the level's setup margin (15 ps for the partition),
+  and the last hold buffer on it;
+* ``room_CORNER_MODE``: in nine sessions, one for each corner and mode, the
+  hold slack through each such buffer's output less its slower edge's
+  delay, which must reach the ECO's hold margin of 3 ps;
+* ``unbuffer``: the buffers that had room in all nine sessions come off,
+  the nets that they touched lose their wires, and the route runs again as
+  in the ECO's route step.
+
+Trial lpH ran the new stage on lpD's build folder (the content stamps kept
+every stage before it; 8 threads). The step chose the two buffers that
+lpG had removed by hand:
+
+=====================  ======================  ======================
+corner, mode           ``hold5737`` (grant ok)  ``hold4492`` (valid)
+=====================  ======================  ======================
+SS func_full           31.5 - 18.7 ps           31.1 - 16.9 ps
+TT scan_shift          22.3 - 13.0 ps           22.9 - 11.9 ps
+FF scan_shift          25.0 - 9.9 ps            27.2 - 9.2 ps
+=====================  ======================  ======================
+
+(hold slack through the buffer less its delay, from
+``build/link_port/timing_eco.log``; the other six sessions left more.)
+The ECO's checks then read setup +15.1 ps and hold +15.4 ps at SS in
+func_full (lpD: +7.9 ps). ``signoff run signoff/link_port.toml`` on lpH:
+setup +4.1 ps (func_full, SS), hold +6.8 ps (scan_shift, FF), port skew
+30.3 ps, clock slew 50.0 ps, IR drop 1.141%, utilization 51.7%, cell area
+4,453.7 um2, 25,898 cells in synthesis, the same figures as lpG. With the
+pending row ``link_port:slack`` still in place it gave SIGNOFF FAIL on that
+row alone ("nothing fails under the pending row"); with the row removed,
+``--only slack`` passed (54 of 54 items) and the whole run gave the verdict
+recorded in ``runs/signoff.csv``.
+
+``runs/trials/grant_hold_eco.tcl`` (lpG's hand edit, on the timing ECO
+database of commit 923b3e3's flow) stays in the tree and is no longer
+needed.
+
+The routed partition of lpH is drawn in
+``runs/pictures/link_port_lpH.png``.
+
+Top: the far registers (t35, t36)
+---------------------------------
+
+t35's tree stage and global route were read again with the top's
+registers' clock arrivals at SS (func_full, no derate), first with the
+placement's wire estimate on the tree stage's database and then with a
+global route of the same database:
+
+==================================  ===================  ==================
+figure                              tree stage estimate  global route
+==================================  ===================  ==================
+top registers on core_clk, mean     599.0 ps             607.3 ps
+top registers, latest               726.8 ps             831.2 ps
+partition clock pins                346 to 360 ps        357 to 394 ps
+==================================  ===================  ==================
+
+So the tree's balance held from the tree stage to the global route, except
+for 37 registers on the core root: the bridge's core-side registers and
+the core reset synchronizer, 346 to 376 um west of the root by the AXI
+pins. The tree reached them through two wire repeaters, 125 ps after the
+root's mean at the tree stage and 220 ps after it at the global route.
+The rule for far registers took only those more than 400 um from the root,
+and so none. Of t35's 1,709 setup misses at its global route (-185.9 ps
+in this reading), 1,242 started at ``u_clocks`` (the reset synchronizer's
+output register into the allocator, the register block, the home agents
+and the crossbar).
+
+Trial t36 lowered the bound to 250 um. The rule then also took three east
+registers of the crossbar, which the east rule had held, and the root
+balance's BUFx4 chain behind the new branch's buffer drove all 40
+registers: 263 ps of slew and 597 ps of wire to ``u_xbar/centre_valid_q[3]``.
+The tree stage's repair read -331.6 ps of setup at the crossbar's output
+gate, and its hold repair inserted 10,140 buffers (t35: 2,471). It was
+stopped after the tree stage.
+
+Trial t37 takes registers west of the root only, and the root balance puts
+its chains ahead of each root buffer, which keeps driving its loads
+(``flow/router/cts.tcl``; from t35's placement, 4 threads). The west rule
+took the 37 registers and the east rule its 5, as in t35:
+
+==========================================  ===========  ===========
+tree stage (SS, placement estimate)         t35          t37
+==========================================  ===========  ===========
+root balance target                         639.7 ps     609.0 ps
+branches after the root balance             616 to 640   585 to 609
+setup after the stage's repair              -66.2 ps     -17.2 ps
+hold after the stage's repair (FF)          -329.5 ps    -128.5 ps
+hold buffers inserted                       2,471        84
+==========================================  ===========  ===========

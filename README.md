@@ -51,20 +51,19 @@ functional use of scan mode or after a partner's power-up with the epoch
 that the router had recorded, and `make signoff`, which exited 0 whatever
 the verdicts (commit 5094d4c). **The top has not been laid out with the
 mended RTL**, so the top's figures below are r29's, on the RTL before it.
-The partition was laid out with it in trials lpB and lpC, and lpD ran the
-timing ECO of commit 923b3e3 on lpC's route (lpC's tree is that of commit
-970a713, so lpD is HEAD's partition flow). lpD gives SIGNOFF FAIL on one
-group: setup misses by 3.6 ps at SS on the two grant inputs, whose budget
-the sign-off counts from a register 11.5 ps later than the flow does. Its
-clock slew, hold and every other group pass. With the last hold buffer of
-each grant input taken off by hand (trial lpG) setup and hold are met;
-the flow does not do that yet.
+The partition was laid out with it in trials lpB to lpD, and trial lpH ran
+HEAD's timing ECO on lpD's route (lpD's tree is that of commit 970a713, so
+lpH is HEAD's partition flow): **SIGNOFF PASS**, 28 groups
+(runs/r32_input_holds_and_top_tree.rst). Its timing ECO now takes off the
+last hold buffer of each input path under the setup margin wherever every
+corner and mode leaves it room, since the sign-off counts input budgets
+from a register 11.5 ps later than the flow does.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
 uncertainty, hold also at FF, with the routed databases and their SPEF. The
-partition's figures come from trial lpD (r31) on the current RTL and flow
+partition's figures come from trial lpH (r32) on the current RTL and flow
 where the run column names it, and otherwise from r27, `make signoff
 NUM_THREADS=8` in a clean checkout of commit 2150bc6 (which repeated r22
 figure for figure, as r28 repeated r27), on the RTL and tree before the
@@ -78,17 +77,17 @@ differ.
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | FAIL, 27 groups pass, `slack` fails; with the pending row `link_port:slack` the group reads OPEN (r27: PASS, 28 groups) | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | lpD, r29 |
-| setup, every mode, SS | 0 | -3.6 ps (2 endpoints, led by `sw_grant_ok` into its grant register) | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | lpD, r29 |
-| hold, every mode, SS and FF | 0 | +6.6 ps | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | lpD, r29 |
+| sign-off command | SIGNOFF PASS | PASS, 28 groups (r27: PASS) | FAIL, 23 groups pass; `clocks` fails only on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open (r28: FAIL, 24 pass) | lpH, r29 |
+| setup, every mode, SS | 0 | +4.1 ps (func_full) | -23.8 ps (6 endpoints in the allocator; r28: -33.8 ps) | lpH, r29 |
+| hold, every mode, SS and FF | 0 | +6.8 ps (scan_shift, FF) | -16.1 ps FF func, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift (r28: -13.8, -46.1 ps, SS met) | lpH, r29 |
 | port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew met (r28: 43.7 ps against 41.7 ps at `u_ha0/out_ready_q`, FF) | r29 |
-| slew, capacitance, fanout | limits of the kit | met; clock slew 50.0 ps at most | 25 pins over 0.32 ns at SS (worst 0.349 ns; r28: 30, 0.345 ns) | lpD, r29 |
+| slew, capacitance, fanout | limits of the kit | met; clock slew 50.0 ps at most | 25 pins over 0.32 ns at SS (worst 0.349 ns; r28: 30, 0.345 ns) | lpH, r29 |
 | core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted (r28: 413.7 / 819.0 ps) | r29 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpD; r27: 0.941%) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
+| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
-| partition utilization, routed | 53%, within one point | 51.7% (lpD; r27: 52.3%) | (none) | lpD, r27 |
+| partition utilization, routed | 53%, within one point | 51.7% (lpH; r27: 52.3%) | (none) | lpH, r27 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
 | DRC, LVS | clean | clean | clean | r27, r28 |
 | detailed-route markers | none | 0 | 0 | r27, r28 |
@@ -100,7 +99,7 @@ differ.
 | header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
 | coverage, lines and branches | 90% | 100% and 100% | 100% and 99.82% | r27 |
 | mutants killed, all and control | the limits' share | 90% and 95% | 100% and 100% | r27 |
-| cells | estimate 20,000 and 18,000 | 25,898 (lpD) | 48,246 of its own (53,059 in t35's synthesis with the mended allocator) | lpD, r27 |
+| cells | estimate 20,000 and 18,000 | 25,898 (lpH) | 48,246 of its own (53,059 in t35's synthesis with the mended allocator) | lpH, r27 |
 | `make signoff`, empty build folder to the last check | timed | 5 h 46 min in two invocations, the first killed for memory in the top's route (about 5 h 33 min without it) | r27 |
 
 The rate switch ran on r27's netlists with SDF at SS and FF, after `make
@@ -121,24 +120,16 @@ Closed:
 * The flow from synthesis to GDS for both levels, with a routing ECO and a
   timing ECO stage after routing, content stamps, and a database saved
   after each stage.
-* `link_port` on the RTL before commit 64dabf9: SIGNOFF PASS (r22, repeated
-  by r27 and r28).
+* `link_port` on the current RTL and flow: SIGNOFF PASS (trial lpH, r32;
+  on the RTL before commit 64dabf9: r22, repeated by r27 and r28). Trial
+  lpG's hand edit, `runs/trials/grant_hold_eco.tcl`, runs on the timing ECO
+  database of commit 923b3e3's flow and is no longer needed.
 * The top: placement, routing, DRC and LVS, the PHY port budgets, the clock
   slew limit, port buffers, the band cut, the scan flush and the rate-switch
   simulation at SS and FF.
 * The hand-off views (`make handoff`) and the integration notes.
 
 Open (each in `signoff/pending`):
-* `link_port` on the current RTL and flow: setup -3.6 ps at SS on the two
-  grant inputs (trial lpD). The flow reads +7.9 ps there, because the
-  sign-off's extraction puts the register from which the port budgets
-  count 11.5 ps later. The path holds two hold buffers and has 22.3 ps of
-  hold left in the flow (TT, scan_shift). Taking the hold buffers off every
-  path under 15 ps before the repair (206 of them) left -0.2 ps in the flow
-  (trial lpE, not signed off). Taking off by hand the last hold buffer on
-  each grant input of lpD (trial lpG, `runs/trials/grant_hold_eco.tcl`)
-  gave +4.1 ps of setup and +6.8 ps of hold, with every other group passing;
-  the timing ECO does not do it yet.
 * The top's setup, hold and slew after its timing ECO (r29). The closing
   round's sessions now estimate the wires of the nets that they change and
   see the last -19.5 ps of setup that their repair cannot mend. The
@@ -169,9 +160,9 @@ Open (each in `signoff/pending`):
   outputs, which then count as idle, so the figure reads slightly low.
 * The top has not been laid out with the RTL of commit 64dabf9. Trial t35
   (the top to its global route on the partition views of the RTL before
-  it) read -139.7 ps of setup: with the partitions' shorter trees the
-  top's own registers stand over 500 ps behind the partitions' clock pins
-  on the global route's wires (runs/r31_rtl_mends.rst).
+  it) read -139.7 ps of setup, most misses launched by 37 registers by
+  the AXI pins that the tree reached 220 ps after the root's mean; the
+  far-register rule now takes them (runs/r32_input_holds_and_top_tree.rst).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
   allocator alone). Once every waiting header's age has reached 255, ties
