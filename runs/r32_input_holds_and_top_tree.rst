@@ -107,3 +107,8 @@ setup after the stage's repair              -66.2 ps     -17.2 ps
 hold after the stage's repair (FF)          -329.5 ps    -128.5 ps
 hold buffers inserted                       2,471        84
 ==========================================  ===========  ===========
+
+At its global route (``build/router/grt.log``, 1,482 s at 4 threads), t37
+read setup -33.8 ps with a total of -87.8 ps, and hold -115.4 ps before
+the timing ECO (t35: -139.7 ps, a total of -57,230.8 ps, and -303.1 ps;
+r28 on the RTL before the mends: -79.2 ps and a total of -786 ps).

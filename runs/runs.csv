@@ -110,3 +110,4 @@ r31,link_port,timing_eco,970a713,-0.2,,24.7,,0,,trial lpE (not committed): every
 r32,link_port,signoff,2f5b9d6,4.1,,6.8,,0,4453.7,trial lpH: the timing ECO's input-path hold step (inputs room unbuffer) on lpD's route; it took off the 2 buffers of lpG; SIGNOFF PASS 28 groups with the pending row link_port:slack removed
 r32,router,cts,2f5b9d6,-331.6,,,,,,trial t36: far-register bound 250 um from t35's placement; 40 registers incl. 3 east ones on the west branch behind a BUFx4 (263 ps slew); 10140 hold buffers; stopped after the tree stage
 r32,router,cts,2f5b9d6,-17.2,,-128.5,,,,trial t37: west registers only on the far branch and root chains ahead of the root buffers; root balance to 609.0 ps (t35 639.7); 84 hold buffers at the tree stage (t35 2471)
+r32,router,grt,2f5b9d6,-33.8,-87.8,-115.4,,,,trial t37 at its global route (t35: -139.7 and -57230.8); stopped there
