@@ -55,6 +55,13 @@ recorded in ``runs/signoff.csv``.
 database of commit 923b3e3's flow) stays in the tree and is no longer
 needed.
 
+The project's floorplan check on lpH's final database (``make
+check-final-link_port``) fails on utilization alone: "51.7% is more than
+one point from 53%". The outline plans the cells' growth from the netlist
+to routing at 1.16 (``flow/link_port/floorplan.tcl``); lpH's netlist
+planned 6,333 um2 with its macros for a core of 177.77 x 67.23 um, and
+routed at 1.12. The floorplan now plans 1.12.
+
 The routed partition of lpH is drawn in
 ``runs/pictures/link_port_lpH.png``.
 

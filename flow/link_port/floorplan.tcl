@@ -4,10 +4,12 @@ set block [ord::get_db_block]
 # The outline follows the netlist: synthesized cells, plus the scan swap, plus
 # the growth from the clock tree, hold buffers and repair, at 53% of the core.
 # The routed partition of r10 planned a growth of 1.16 and ended at 51.8%.
-# Hold repair in shift has since added some 2,000 buffers, which take the
-# same outline to about 53% (r14).
+# Hold repair in shift has since added some 2,000 buffers, which took the
+# same outline to about 53% (r14). On the current RTL and flow the cells grew
+# 1.12 times from the netlist to routing, and a growth of 1.16 ended at
+# 51.7% (trial lpH).
 set utilization 0.53
-set cell_growth 1.16
+set cell_growth 1.12
 set scan_extra [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_$flop_tag] getArea] -
                       [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$flop_tag] getArea]}]
 set cell_area 0.0

@@ -87,7 +87,7 @@ differ.
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
 | static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
-| partition utilization, routed | 53%, within one point | 51.7% (lpH; r27: 52.3%) | (none) | lpH, r27 |
+| partition utilization, routed | 53%, within one point | **not met**: 51.7% (lpH; `make check-final-link_port` fails; r27: 52.3%) | (none) | lpH, r27 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
 | DRC, LVS | clean | clean | clean | r27, r28 |
 | detailed-route markers | none | 0 | 0 | r27, r28 |
@@ -121,7 +121,8 @@ Closed:
   timing ECO stage after routing, content stamps, and a database saved
   after each stage.
 * `link_port` on the current RTL and flow: SIGNOFF PASS (trial lpH, r32;
-  on the RTL before commit 64dabf9: r22, repeated by r27 and r28). Trial
+  on the RTL before commit 64dabf9: r22, repeated by r27 and r28); its
+  routed utilization misses the target (below). Trial
   lpG's hand edit, `runs/trials/grant_hold_eco.tcl`, runs on the timing ECO
   database of commit 923b3e3's flow and is no longer needed.
 * The top: placement, routing, DRC and LVS, the PHY port budgets, the clock
@@ -130,6 +131,12 @@ Closed:
 * The hand-off views (`make handoff`) and the integration notes.
 
 Open (each in `signoff/pending`):
+* The partition's routed utilization: 51.7% in lpH against 53% within one
+  point (the project's floorplan check on the final database fails; the
+  sign-off has no such bar). The outline was sized for a growth of 1.16
+  from the netlist, and lpH grew 1.12; the floorplan now plans 1.12, which
+  narrows the partition, and the partition and the top have not been laid
+  out with it.
 * The top's setup, hold and slew after its timing ECO (r29). The closing
   round's sessions now estimate the wires of the nets that they change and
   see the last -19.5 ps of setup that their repair cannot mend. The
