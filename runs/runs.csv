@@ -111,3 +111,5 @@ r32,link_port,signoff,2f5b9d6,4.1,,6.8,,0,4453.7,trial lpH: the timing ECO's inp
 r32,router,cts,2f5b9d6,-331.6,,,,,,trial t36: far-register bound 250 um from t35's placement; 40 registers incl. 3 east ones on the west branch behind a BUFx4 (263 ps slew); 10140 hold buffers; stopped after the tree stage
 r32,router,cts,2f5b9d6,-17.2,,-128.5,,,,trial t37: west registers only on the far branch and root chains ahead of the root buffers; root balance to 609.0 ps (t35 639.7); 84 hold buffers at the tree stage (t35 2471)
 r32,router,grt,2f5b9d6,-33.8,-87.8,-115.4,,,,trial t37 at its global route (t35: -139.7 and -57230.8); stopped there
+r32,router,cts,7c82b73,-28.3,,-137.0,,,,trial t38: the top from synthesis on lpH's partition views with the tree of 7c82b73; 2374 hold buffers at the tree stage (t37 on lp32's views: 84)
+r32,router,grt,7c82b73,-46.2,-248.0,-97.7,,,,trial t38 at its global route (1121 s at 8 threads); t37 on lp32's views -33.8 and -87.8
