@@ -60,7 +60,19 @@ check-final-link_port``) fails on utilization alone: "51.7% is more than
 one point from 53%". The outline plans the cells' growth from the netlist
 to routing at 1.16 (``flow/link_port/floorplan.tcl``); lpH's netlist
 planned 6,333 um2 with its macros for a core of 177.77 x 67.23 um, and
-routed at 1.12. The floorplan now plans 1.12.
+routed at 1.12.
+
+Trial lpJ planned 1.12 (core 173.34 x 67.23 um) and ran the partition from
+synthesis (8 threads). Its final database meets the utilization target
+(53.1%, ``make check-final-link_port``), but the two grant inputs failed
+setup again: -7.8 ps in the timing ECO's check and -10.3 ps at sign-off
+(``sw_grant_valid`` into its grant register; 2 endpoints, -15.1 ps in
+all). Their hold buffers stayed, since at SS in scan_shift the hold slack
+through them, 23.2 and 20.6 ps, exceeded their delays of 21.6 and 19.4 ps
+by less than the 3 ps margin. The grant register is clocked 48 ps ahead of
+the register from which the input budgets count (248.5 against 296.7 ps
+at SS). The sign-off run was stopped after its slack group failed; every
+group that had finished passed.
 
 The routed partition of lpH is drawn in
 ``runs/pictures/link_port_lpH.png``.
