@@ -74,6 +74,19 @@ the register from which the input budgets count (248.5 against 296.7 ps
 at SS). The sign-off run was stopped after its slack group failed; every
 group that had finished passed.
 
+The sign-off's own constraints (``timing/MODE/SS/effective.sdc`` of lpJ's
+run) show why the grant inputs have so narrow a window. In func_full their
+budgets count from ``u_route_lookup/flit_q[90]``, a register of the core
+tree at its mean arrival, and leave 150 ps of the 833 ps period inside;
+in scan_shift they count from ``u_tx_link/word_q[0]``, a register of the
+tx tree, with 40 ps of minimum delay. In shift the tx tree takes scan_clk
+through its scan mux and a shift-balance buffer and arrived at 322 ps in
+the first hold path of that report, while a core-tree leaf arrived at
+388 ps, so a core register captures an input later than the input's
+reference in shift and earlier than it in func_full. What the grant
+registers lose on one side they need on the other. This was read from the
+reports and not tried.
+
 The routed partition of lpH is drawn in
 ``runs/pictures/link_port_lpH.png``.
 
