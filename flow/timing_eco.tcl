@@ -590,28 +590,29 @@ switch $step {
       }
     }
   }
-  default {
-    if {![regexp {^room_(ss|tt|ff)_(func_full|func_half|scan_shift)$} $step -> corner mode]} {
-      error "timing ECO: no step $step"
+}
+
+# ROOM STEPS
+# Outside the switch, whose unknown steps fall through to the top's own
+# steps (flow/router/timing_eco.tcl sources this file). A buffer stays where
+# the hold slack through its output, less its slower edge's delay, falls
+# under the hold margin in this corner and mode.
+if {[regexp {^room_(ss|tt|ff)_(func_full|func_half|scan_shift)$} $step -> corner mode]} {
+  timing_session $out/timing_eco_swaps.odb $corner $mode
+  set handle [open $out/timing_eco_room_${corner}_$mode.txt w]
+  puts $handle "# input-path hold buffers without hold room at $corner, $mode"
+  foreach name [read_names timing_eco_input_holds] {
+    set delay 0.0
+    foreach edge [get_timing_edges -of_objects [get_cells $name]] {
+      set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
     }
-    # A buffer stays where the hold slack through its output, less its
-    # slower edge's delay, falls under the hold margin in this corner and mode.
-    timing_session $out/timing_eco_swaps.odb $corner $mode
-    set handle [open $out/timing_eco_room_${corner}_$mode.txt w]
-    puts $handle "# input-path hold buffers without hold room at $corner, $mode"
-    foreach name [read_names timing_eco_input_holds] {
-      set delay 0.0
-      foreach edge [get_timing_edges -of_objects [get_cells $name]] {
-        set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
-      }
-      set slack [get_property [get_pins $name/Y] slack_min]
-      set room [expr {$slack - $delay}]
-      puts [format "Timing ECO room %s %s: %s hold slack %.1f ps, delay %.1f ps, %s" $corner $mode $name $slack $delay \
-        [expr {$room >= $hold_margin ? "comes off" : "stays"}]]
-      if {$room < $hold_margin} {
-        puts $handle $name
-      }
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set room [expr {$slack - $delay}]
+    puts [format "Timing ECO room %s %s: %s hold slack %.1f ps, delay %.1f ps, %s" $corner $mode $name $slack $delay \
+      [expr {$room >= $hold_margin ? "comes off" : "stays"}]]
+    if {$room < $hold_margin} {
+      puts $handle $name
     }
-    close $handle
   }
+  close $handle
 }
