@@ -114,3 +114,4 @@ r32,router,grt,2f5b9d6,-33.8,-87.8,-115.4,,,,trial t37 at its global route (t35:
 r32,router,cts,7c82b73,-28.3,,-137.0,,,,trial t38: the top from synthesis on lpH's partition views with the tree of 7c82b73; 2374 hold buffers at the tree stage (t37 on lp32's views: 84)
 r32,router,grt,7c82b73,-46.2,-248.0,-97.7,,,,trial t38 at its global route (1121 s at 8 threads); t37 on lp32's views -33.8 and -87.8
 r32,link_port,signoff,66ad144,-10.3,,,,0,,trial lpJ: outline planned at a growth of 1.12 (core 173.34 um wide); utilization 53.1% passes; setup fails on the grant inputs (flow -7.8 ps; their hold buffers had 1.6 and 1.2 ps of room at SS scan_shift against 3 ps); sign-off stopped after its slack group
+r32,router,route,7c82b73,-90.6,,-51.3,,,,trial t38: detailed route 3738 s at 8 threads; figures from the timing ECO's first session on the routed wires (SS func_full); its ECO then stopped on the shared file's unknown-step error (mended in 19cb8eb) and was started again by hand with the mended file
