@@ -74,6 +74,26 @@ the register from which the input budgets count (248.5 against 296.7 ps
 at SS). The sign-off run was stopped after its slack group failed; every
 group that had finished passed.
 
+Trial lpK planned 1.14 (core 175.50 x 67.23 um), from synthesis at 8
+threads. Its timing ECO's check read +8.1 ps of setup and +8.5 ps of hold
+at SS, with no input-path hold buffer left to take off. Its final database
+met the utilization target (52.4%), and ``signoff run`` gave SIGNOFF FAIL
+on slack alone: setup -4.6 ps at SS in func_full, ``sw_grant_valid`` into
+its grant register (1 endpoint), hold +0.03 ps; the 27 other groups
+passed.
+
+==============  ======  ===========  =============  =============
+trial           growth  utilization  setup, SS      hold
+==============  ======  ===========  =============  =============
+lpH             1.16    51.7%        +4.1 ps        +6.8 ps
+lpK             1.14    52.4%        -4.6 ps        +0.03 ps
+lpJ             1.12    53.1%        -10.3 ps       (not run)
+==============  ======  ===========  =============  =============
+
+None meets both. The outline stays at 1.16, so that the partition signs
+off (lpH), and its utilization is an open item with a pending row
+(``utilization-link_port``).
+
 The sign-off's own constraints (``timing/MODE/SS/effective.sdc`` of lpJ's
 run) show why the grant inputs have so narrow a window. In func_full their
 budgets count from ``u_route_lookup/flit_q[90]``, a register of the core

@@ -7,9 +7,12 @@ set block [ord::get_db_block]
 # Hold repair in shift has since added some 2,000 buffers, which took the
 # same outline to about 53% (r14). On the current RTL and flow the cells grew
 # 1.12 times from the netlist to routing, and a growth of 1.16 ended at
-# 51.7% (trial lpH).
+# 51.7% (trial lpH), outside the target's point. Planned at 1.12 and 1.14,
+# the narrower outlines met it (53.1% and 52.4%) but the grant inputs then
+# missed setup at sign-off (-10.3 and -4.6 ps, trials lpJ and lpK), so the
+# outline stays at 1.16 until those inputs have a wider window.
 set utilization 0.53
-set cell_growth 1.12
+set cell_growth 1.16
 set scan_extra [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_$flop_tag] getArea] -
                       [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$flop_tag] getArea]}]
 set cell_area 0.0

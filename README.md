@@ -132,11 +132,14 @@ Closed:
 
 Open (each in `signoff/pending`):
 * The partition's routed utilization: 51.7% in lpH against 53% within one
-  point (the project's floorplan check on the final database fails; the
-  sign-off has no such bar). The outline was sized for a growth of 1.16
-  from the netlist, and lpH grew 1.12; the floorplan now plans 1.12, which
-  narrows the partition, and the partition and the top have not been laid
-  out with it.
+  point (`make check-final-link_port` fails; the sign-off has no such bar;
+  row `utilization-link_port`). The outline is planned for a growth of
+  1.16 from the netlist, and lpH grew 1.12. Outlines planned at 1.12 and
+  1.14 met the target (53.1% in lpJ, 52.4% in lpK) but the grant inputs
+  then missed setup at sign-off (-10.3 and -4.6 ps), so the outline stays
+  at 1.16. Those inputs' window is set by budgets that count from a core
+  register in func_full and from a tx register in scan_shift, whose trees
+  the scan muxes shift against each other (runs/r32_input_holds_and_top_tree.rst).
 * The top's setup, hold and slew after its timing ECO (r29). The closing
   round's sessions now estimate the wires of the nets that they change and
   see the last -19.5 ps of setup that their repair cannot mend. The
