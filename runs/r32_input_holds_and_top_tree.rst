@@ -164,3 +164,33 @@ At its global route (``build/router/grt.log``, 1,482 s at 4 threads), t37
 read setup -33.8 ps with a total of -87.8 ps, and hold -115.4 ps before
 the timing ECO (t35: -139.7 ps, a total of -57,230.8 ps, and -303.1 ps;
 r28 on the RTL before the mends: -79.2 ps and a total of -786 ps).
+
+Top on the current RTL (t38)
+----------------------------
+
+Trial t38 built the top from synthesis on lpH's partition (its build
+folder, with the partition's timing ECO run again on the current flow:
+the same final database, byte for byte) with the tree of commit
+``7c82b73``, at 8 threads. The partition signed off in the same folder
+(SIGNOFF PASS, 28 groups).
+
+=============================  ==========  ==========  ==========
+stage                          setup, SS   hold        note
+=============================  ==========  ==========  ==========
+tree stage                     -28.3 ps    -137.0 ps   2,374 hold buffers
+global route                   -46.2 ps    -97.7 ps    total -248.0 ps
+routed wires (ECO's first      -90.6 ps    -51.3 ps    3,738 s, 0 markers
+session, SS func_full)
+ECO first round, repair        +0.8 ps     FF func -8.2, FF shift -77.9
+=============================  ==========  ==========  ==========
+
+t38's partition views carry more hold than lp32's: the same tree stage
+inserted 84 hold buffers on lp32's views (t37) and 2,374 on lpH's. The
+timing ECO first stopped at the top's own first step with "timing ECO: no
+step clock_slew": the shared ECO file, which the top's sources, had
+answered every unknown step with an error since the input steps were
+added. Commit ``19cb8eb`` moves the room steps out of the shared switch,
+and the ECO was started again by hand in t38's folder with that file and
+make's own command line. It was still in its first route (73,436 nets
+with new guides) when these figures were written.
+

@@ -49,8 +49,9 @@ Commit 64dabf9 mends three faults found at the router's ports
 inputs while a third header starved, links that never came up after
 functional use of scan mode or after a partner's power-up with the epoch
 that the router had recorded, and `make signoff`, which exited 0 whatever
-the verdicts (commit 5094d4c). **The top has not been laid out with the
-mended RTL**, so the top's figures below are r29's, on the RTL before it.
+the verdicts (commit 5094d4c). **The top has not been signed off with the
+mended RTL** (trial t38 reached its timing ECO), so the top's figures
+below are r29's, on the RTL before it.
 The partition was laid out with it in trials lpB to lpD, and trial lpH ran
 HEAD's timing ECO on lpD's route (lpD's tree is that of commit 970a713, so
 lpH is HEAD's partition flow): **SIGNOFF PASS**, 28 groups
@@ -168,11 +169,19 @@ Open (each in `signoff/pending`):
   (runs/trials/regrid_ir.sh). The timer drops the trace's activity on
   about 5% of the placed top's pins, mostly inputs fed from partition
   outputs, which then count as idle, so the figure reads slightly low.
-* The top has not been laid out with the RTL of commit 64dabf9. Trial t35
-  (the top to its global route on the partition views of the RTL before
-  it) read -139.7 ps of setup, most misses launched by 37 registers by
-  the AXI pins that the tree reached 220 ps after the root's mean; the
-  far-register rule now takes them (runs/r32_input_holds_and_top_tree.rst).
+* The top has not been signed off with the RTL of commit 64dabf9. Trial
+  t35 (the top to its global route on the partition views of the RTL
+  before it) read -139.7 ps of setup, most misses launched by 37 registers
+  by the AXI pins that the tree reached 220 ps after the root's mean; the
+  far-register rule now takes them, and the root balance's chains stand
+  ahead of the root buffers (trial t37 from t35's placement: -33.8 ps at
+  its global route). Trial t38, the top from synthesis on lpH's partition
+  with that tree, read -28.3 ps after its tree stage, -46.2 ps at its
+  global route and -90.6 ps on its routed wires (0 markers, 3,738 s); its
+  timing ECO's first round took SS setup to +0.8 ps and left FF hold at
+  -8.2 ps (func_full) and -77.9 ps (scan_shift), and the ECO was still
+  running when these figures were written
+  (runs/r32_input_holds_and_top_tree.rst).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
   allocator alone). Once every waiting header's age has reached 255, ties
