@@ -194,3 +194,8 @@ and the ECO was started again by hand in t38's folder with that file and
 make's own command line. It was still in its first route (73,436 nets
 with new guides) when these figures were written.
 
+The routed top of t38 (its ``route.odb`` written to DEF and drawn by
+``flow/layout_image.py``, the partitions from lpH's final DEF) is in
+``runs/pictures/router_t38_route.png``; lpH's partition is in
+``runs/pictures/link_port_lpH.png``.
+
