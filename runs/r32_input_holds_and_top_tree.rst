@@ -191,8 +191,13 @@ step clock_slew": the shared ECO file, which the top's sources, had
 answered every unknown step with an error since the input steps were
 added. Commit ``19cb8eb`` moves the room steps out of the shared switch,
 and the ECO was started again by hand in t38's folder with that file and
-make's own command line. It was still in its first route (73,436 nets
-with new guides) when these figures were written.
+make's own command line. Its first route (73,436 nets with new guides) ended with 0 markers, and
+the routed wires then read -155.4 ps of setup at SS in func_full (the
+repair had estimated +0.8 ps); the flavour swaps took that to -95.5 ps,
+and the closing round's repair to -62.2 ps on estimated wires, with FF
+hold +0.3 ps in func_full and -74.8 ps in scan_shift left (from
+``build/router/timing_eco.log``). The closing route was running when these
+figures were written; the ECO is not converging towards zero.
 
 The routed top of t38 (its ``route.odb`` written to DEF and drawn by
 ``flow/layout_image.py``, the partitions from lpH's final DEF) is in

@@ -116,3 +116,4 @@ r32,router,grt,7c82b73,-46.2,-248.0,-97.7,,,,trial t38 at its global route (1121
 r32,link_port,signoff,66ad144,-10.3,,,,0,,trial lpJ: outline planned at a growth of 1.12 (core 173.34 um wide); utilization 53.1% passes; setup fails on the grant inputs (flow -7.8 ps; their hold buffers had 1.6 and 1.2 ps of room at SS scan_shift against 3 ps); sign-off stopped after its slack group
 r32,router,route,7c82b73,-90.6,,-51.3,,,,trial t38: detailed route 3738 s at 8 threads; figures from the timing ECO's first session on the routed wires (SS func_full); its ECO then stopped on the shared file's unknown-step error (mended in 19cb8eb) and was started again by hand with the mended file
 r32,link_port,signoff,fe0a88e,-4.6,,0.03,,0,4458.5,trial lpK: outline planned at a growth of 1.14 (core 175.50 um wide); utilization 52.4% passes; SIGNOFF FAIL on slack alone (sw_grant_valid 1 endpoint); the outline returns to 1.16
+r32,router,timing_eco,7c82b73,-62.2,,-74.8,,0,,trial t38 (by hand with the file of 19cb8eb): first round +0.8 ps estimated; -155.4 ps on its routed wires (0 markers); swaps -95.5 ps; closing repair -62.2 ps estimated, FF shift hold -74.8 ps; closing route still running

@@ -179,8 +179,10 @@ Open (each in `signoff/pending`):
   with that tree, read -28.3 ps after its tree stage, -46.2 ps at its
   global route and -90.6 ps on its routed wires (0 markers, 3,738 s); its
   timing ECO's first round took SS setup to +0.8 ps and left FF hold at
-  -8.2 ps (func_full) and -77.9 ps (scan_shift), and the ECO was still
-  running when these figures were written
+  -8.2 ps (func_full) and -77.9 ps (scan_shift), but its first route read
+  -155.4 ps on the new wires, and its closing round had reached -62.2 ps
+  (estimated) with -74.8 ps of FF shift hold when these figures were
+  written
   (runs/r32_input_holds_and_top_tree.rst).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
