@@ -53,8 +53,10 @@ the verdicts (commit 5094d4c). **The top has not been signed off with the
 mended RTL** (trial t38 reached its timing ECO), so the top's figures
 below are r29's, on the RTL before it.
 The partition was laid out with it in trials lpB to lpD, and trial lpH ran
-HEAD's timing ECO on lpD's route (lpD's tree is that of commit 970a713, so
-lpH is HEAD's partition flow): **SIGNOFF PASS**, 28 groups
+the timing ECO of commit 433b8f8 on lpD's route (lpD's tree is that of
+commit 970a713; trial t38 ran the partition again on commit 7c82b73's
+files and its final database came out byte for byte the same, and commit
+19cb8eb changes only how the top's ECO steps pass the shared file): **SIGNOFF PASS**, 28 groups
 (runs/r32_input_holds_and_top_tree.rst). Its timing ECO now takes off the
 last hold buffer of each input path under the setup margin wherever every
 corner and mode leaves it room, since the sign-off counts input budgets
@@ -64,7 +66,7 @@ from a register 11.5 ps later than the flow does.
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
 uncertainty, hold also at FF, with the routed databases and their SPEF. The
-partition's figures come from trial lpH (r32) on the current RTL and flow
+partition's figures come from trial lpH (r32, commit 433b8f8) on the current RTL and flow
 where the run column names it, and otherwise from r27, `make signoff
 NUM_THREADS=8` in a clean checkout of commit 2150bc6 (which repeated r22
 figure for figure, as r28 repeated r27), on the RTL and tree before the
@@ -174,9 +176,9 @@ Open (each in `signoff/pending`):
   before it) read -139.7 ps of setup, most misses launched by 37 registers
   by the AXI pins that the tree reached 220 ps after the root's mean; the
   far-register rule now takes them, and the root balance's chains stand
-  ahead of the root buffers (trial t37 from t35's placement: -33.8 ps at
+  ahead of the root buffers (commit 7c82b73; trial t37 from t35's placement: -33.8 ps at
   its global route). Trial t38, the top from synthesis on lpH's partition
-  with that tree, read -28.3 ps after its tree stage, -46.2 ps at its
+  with the files of commit 7c82b73 (its ECO restarted with 19cb8eb's), read -28.3 ps after its tree stage, -46.2 ps at its
   global route and -90.6 ps on its routed wires (0 markers, 3,738 s); its
   timing ECO's first round took SS setup to +0.8 ps and left FF hold at
   -8.2 ps (func_full) and -77.9 ps (scan_shift), but its first route read
