@@ -377,14 +377,17 @@ proc route_with_retry {name} {
   check_supplies -cells
 }
 
-# CLOSING SESSIONS
-# A closing session reads the first round's SPEF, which holds only the nets
-# that the first round routed. Each net that a session or an earlier one
-# adds or splits by a buffer is estimated from the placement instead: the
-# estimate comes first, and the SPEF then replaces it on every net that it
-# holds. In r28 the closing sessions timed such nets without wires
-# (EST-0027), read +6.1 ps of setup at SS, and its route gave -33.8 ps.
-proc closing_session {mode corner} {
+# EDIT SESSIONS
+# Every edit session reads the SPEF of the last extraction, which holds only
+# the nets that stood when it was taken. Each net that a session or an
+# earlier one adds or splits by a buffer is estimated from the placement
+# instead: the estimate comes first, and the SPEF then replaces it on every
+# net that it holds. Without the estimate the new nets are timed without
+# wires (EST-0027): the closing sessions of r28 read +6.1 ps of setup at SS
+# and their route gave -33.8 ps, and the first round of trial t38 read
+# +0.8 ps and its route -155.4 ps, on allocator paths that the FF sessions
+# had given chains of ten hold buffers.
+proc estimated_session {mode corner} {
   estimate_parasitics -placement
   edit_session $mode $corner
 }
@@ -392,9 +395,11 @@ proc closing_session {mode corner} {
 switch $step {
   clock_slew {
     load_stage $eco_in tt
-    edit_session func_full tt
-    write_snapshot
+    # The fillers come out ahead of the estimate: removed after it, they
+    # leave the estimator with stale nets (EST-0104).
     remove_fillers
+    estimated_session func_full tt
+    write_snapshot
     set nets {}
     foreach pin [get_pins -hierarchical */CLK] {
       if {[get_property $pin slew_max] > $clock_slew_target_ps} {
@@ -423,7 +428,7 @@ switch $step {
   }
   repair_ss {
     load_stage $out/timing_eco_clock.odb ss
-    edit_session func_full ss
+    estimated_session func_full ss
     set hold_buffers [read_names timing_eco_hold_buffers]
     puts "Timing ECO repair: [llength $hold_buffers] hold buffers come off"
     # remove_buffers with no name strips every buffer, the tree too.
@@ -442,7 +447,7 @@ switch $step {
   }
   hold_ff_func {
     load_stage $out/timing_eco_ss.odb ff
-    edit_session func_full ff
+    estimated_session func_full ff
     hold_guarded
     legalise_new_cells
     report_state "after repair, FF func_full"
@@ -450,7 +455,7 @@ switch $step {
   }
   hold_ff_shift {
     load_stage $out/timing_eco_func.odb ff
-    edit_session scan_shift ff
+    estimated_session scan_shift ff
     hold_guarded
     legalise_new_cells
     report_state "after repair, FF scan_shift"
@@ -603,7 +608,7 @@ switch $step {
     # The fillers come out ahead of the estimate: removed after it, they
     # leave the estimator with stale nets, and the repair stops on EST-0104.
     remove_fillers
-    closing_session func_full ss
+    estimated_session func_full ss
     write_snapshot
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -max_wire_length 150
@@ -617,7 +622,7 @@ switch $step {
   }
   close_ff_func {
     load_stage $out/timing_eco_close_ss.odb ff
-    closing_session func_full ff
+    estimated_session func_full ff
     hold_guarded
     hold_endpoints ff
     legalise_new_cells
@@ -626,7 +631,7 @@ switch $step {
   }
   close_ff_shift {
     load_stage $out/timing_eco_close_func.odb ff
-    closing_session scan_shift ff
+    estimated_session scan_shift ff
     hold_guarded
     hold_endpoints ff
     legalise_new_cells
@@ -635,7 +640,7 @@ switch $step {
   }
   close_ss_shift {
     load_stage $out/timing_eco_close_shift.odb ss
-    closing_session scan_shift ss
+    estimated_session scan_shift ss
     hold_guarded
     hold_endpoints ss
     legalise_new_cells
