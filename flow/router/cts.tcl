@@ -635,7 +635,26 @@ if {[llength $longest] < 2} {
 set stage_delay [expr {([pin_arrival [lindex $longest end]/Y] - [pin_arrival [lindex $longest 0]/Y]) / ([llength $longest] - 1)}]
 puts [format "Shift balance: %.1f ps a trunk stage" $stage_delay]
 set core_scan u_clocks/u_core_scan_mux/_3_/A
-set core_function [pin_arrival clock_root_u_core_scan_mux/A]
+# The root balance's chain of the core root stands between the core scan mux
+# and the root buffer, so it delays the core registers in shift as well.
+# The functional reference is therefore the mux's output ahead of that
+# chain, where both modes' clocks have passed the same cells. Taken at the
+# root buffer's input (behind the chain), it left every scan chain below
+# short by the chain's delay: on trial t38's routed wires the partitions'
+# paths into the top's registers had 86 to 173 ps less hold at FF in
+# scan_shift than in func_full (u_port0/sw_flit_out into u_xbar +173.6 ps
+# and +0.2 ps), and the timing ECO's FF repair left -77.9 ps in shift.
+set pin [get_pins clock_root_u_core_scan_mux/A]
+while {1} {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set cell [get_cells -of_objects $driver]
+  if {![string match clock_chain_* [get_full_name $cell]]} {
+    break
+  }
+  set pin [get_pins -of_objects $cell -filter "direction == input"]
+}
+set core_function [get_property $driver arrival_max_rise]
+puts [format "Shift balance: functional reference %s at %.1f ps" [get_full_name $driver] $core_function]
 set counterparts [list u_clocks/u_cfg_scan_mux/_3_/A clock_root_u_cfg_scan_mux/A]
 foreach inst [get_cells -hierarchical -filter "ref_name == link_port"] {
   set name [get_full_name $inst]
