@@ -117,3 +117,5 @@ r32,link_port,signoff,66ad144,-10.3,,,,0,,trial lpJ: outline planned at a growth
 r32,router,route,7c82b73,-90.6,,-51.3,,,,trial t38: detailed route 3738 s at 8 threads; figures from the timing ECO's first session on the routed wires (SS func_full); its ECO then stopped on the shared file's unknown-step error (mended in 19cb8eb) and was started again by hand with the mended file
 r32,link_port,signoff,fe0a88e,-4.6,,0.03,,0,4458.5,trial lpK: outline planned at a growth of 1.14 (core 175.50 um wide); utilization 52.4% passes; SIGNOFF FAIL on slack alone (sw_grant_valid 1 endpoint); the outline returns to 1.16
 r32,router,timing_eco,7c82b73,-62.2,,-74.8,,0,,trial t38 (by hand with the file of 19cb8eb): first round +0.8 ps estimated; -155.4 ps on its routed wires (0 markers); swaps -95.5 ps; closing repair -62.2 ps estimated, FF shift hold -74.8 ps; closing route still running
+r33,router,timing_eco,6503d21,-7.1,,-77.9,,,,trial t38 again with estimated wires in every edit session: first round before its route (FF func hold -7.4 ps); stopped with the machine during the ECO's route
+r33,router,cts,12fc5bd,,,,,,,trial t40: shift balance from the core scan mux's output (trunks cfg 420.0 ps and u_port0-3 269-292 ps wanted); stopped with the machine in its global route
