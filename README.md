@@ -183,9 +183,13 @@ Open (each in `signoff/pending`):
   timing ECO's first round took SS setup to +0.8 ps and left FF hold at
   -8.2 ps (func_full) and -77.9 ps (scan_shift), but its first route read
   -155.4 ps on the new wires, and its closing round had reached -62.2 ps
-  (estimated) with -74.8 ps of FF shift hold when these figures were
-  written
-  (runs/r32_input_holds_and_top_tree.rst).
+  (estimated) with -74.8 ps of FF shift hold
+  (runs/r32_input_holds_and_top_tree.rst). The loss came from hold buffers
+  that the first round's FF sessions timed without wires, and the FF shift
+  hold from the shift balance's reference, which stood behind the root
+  chain that the scan clock bypasses; commits 6503d21 and 12fc5bd mend
+  both, and their trials stopped with the machine before a routed figure
+  (runs/r33_eco_estimates_and_shift_balance.rst).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
   allocator alone). Once every waiting header's age has reached 255, ties
