@@ -120,3 +120,4 @@ r32,router,timing_eco,7c82b73,-62.2,,-74.8,,0,,trial t38 (by hand with the file 
 r33,router,timing_eco,6503d21,-7.1,,-77.9,,,,trial t38 again with estimated wires in every edit session: first round before its route (FF func hold -7.4 ps); stopped with the machine during the ECO's route
 r33,router,cts,12fc5bd,,,,,,,trial t40: shift balance from the core scan mux's output (trunks cfg 420.0 ps and u_port0-3 269-292 ps wanted); stopped with the machine in its global route
 r33,link_port,signoff,f7f585e,4.1,,6.8,,0,4453.7,trial lpL: the partition from an empty build folder at 8 threads (synthesis to views 2 h 3 min); SIGNOFF PASS 29 groups; the same figures as lpH
+r33,router,grt,f7f585e,-25.4,-190.7,-94.2,,,,trial t41: the top from synthesis on lpL at 8 threads with the shift balance of 12fc5bd (grt 1782 s); t38 -46.2 and -248.0
