@@ -110,3 +110,37 @@ in a copy folder with that database as the final one, stopped with
 "power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a
 power above zero", as on r24 to r29: the rows ``router:power`` and
 ``router:ir`` stay, and ``scripts/power_ir.tcl`` stands in.
+
+Both levels from an empty build folder (lpL, t41)
+-------------------------------------------------
+
+The build folder was empty at the start of this run. ``make views-link_port
+NUM_THREADS=8`` on commit ``12fc5bd`` built the partition from synthesis
+(trial lpL, 2 h 3 min to its views): 25,905 cells in synthesis, the timing
+ECO's repair from -52.2 to +4.4 ps at SS as in lpD, and the same two
+input-path hold buffers off as in lpH. ``signoff run
+signoff/link_port.toml -j 4`` on it gave SIGNOFF PASS with lpH's figures
+(setup +4.1 ps, hold +6.8 ps, cell area 4,453.7 um2).
+
+``make gds-router views-router NUM_THREADS=8`` then built the top on lpL's
+views (trial t41), with the shift balance of ``12fc5bd`` and the ECO
+sessions of ``6503d21``. Its tree stage repeated t38's functional figures
+(setup -28.3 ps, FF hold -137.0 ps, 2,374 hold buffers) and t40's shift
+balance (reference at 83.6 ps, trunks of 25, 18, 15, 10 and 7 buffers);
+its shift hold session inserted 2,672 hold buffers and left -55.4 ps.
+
+=============================  ==========  ==========  ==========
+stage                          t38         t41         note
+=============================  ==========  ==========  ==========
+tree stage, setup SS           -28.3 ps    -28.3 ps
+global route, setup SS         -46.2 ps    -25.4 ps    t41: 1,782 s
+global route, total            -248.0 ps   -190.7 ps
+global route, hold             -97.7 ps    -94.2 ps
+=============================  ==========  ==========  ==========
+
+Shift hold at FF, read on the global route's database with placement
+wires (one session, scan_shift): 9 endpoints below zero, the worst a
+scan link from ``u_clocks/cfg_divide_q`` into ``u_bridge/rdata_q[5]/SI``
+(-56.1 ps), then ``u_port2/sw_flit_in`` bits at -16 to -19 ps. On t38's
+routed database 424 endpoints stood below zero in that mode after the
+ECO's shift repair.
