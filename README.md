@@ -189,7 +189,12 @@ Open (each in `signoff/pending`):
   hold from the shift balance's reference, which stood behind the root
   chain that the scan clock bypasses; commits 6503d21 and 12fc5bd mend
   both, and their trials stopped with the machine before a routed figure
-  (runs/r33_eco_estimates_and_shift_balance.rst).
+  (runs/r33_eco_estimates_and_shift_balance.rst). Trial t41 built both
+  levels again from an empty build folder on commit 12fc5bd: the partition
+  (lpL) signs off with lpH's figures, and the top read -25.4 ps of setup at
+  its global route (t38: -46.2 ps) with 9 shift hold endpoints below zero
+  at FF; its route, timing ECO and sign-off had not ended when these
+  figures were written (r33).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
   allocator alone). Once every waiting header's age has reached 255, ties
