@@ -144,3 +144,10 @@ scan link from ``u_clocks/cfg_divide_q`` into ``u_bridge/rdata_q[5]/SI``
 (-56.1 ps), then ``u_port2/sw_flit_in`` bits at -16 to -19 ps. On t38's
 routed database 424 endpoints stood below zero in that mode after the
 ECO's shift repair.
+
+t41's detailed route took 7,914 s at 8 threads (t38: 3,738 s; its global
+route had no overflow, and the router's first pass left 21,111 markers),
+and ended with 0 markers. The timing ECO's first session on the routed
+wires read setup -67.1 ps at SS in func_full and hold -46.5 ps (t38:
+-90.6 ps and -51.3 ps), with 247 slew violators, and selected 249 hold
+buffers on failing setup paths to take off.
