@@ -151,3 +151,20 @@ and ended with 0 markers. The timing ECO's first session on the routed
 wires read setup -67.1 ps at SS in func_full and hold -46.5 ps (t38:
 -90.6 ps and -51.3 ps), with 247 slew violators, and selected 249 hold
 buffers on failing setup paths to take off.
+
+The ECO's first round then read, each on estimated wires for the nets
+that it changed and before its route:
+
+=============================  ==================  ==================
+first round, after repair      t38 (``6503d21``)   t41 (``12fc5bd``)
+=============================  ==================  ==================
+setup, SS func_full            -7.1 ps             -6.2 ps
+hold, FF func_full             -7.4 ps             -1.0 ps
+hold, FF scan_shift            -77.9 ps            -19.8 ps
+=============================  ==================  ==================
+
+So the shift balance's new reference takes 58 ps off the shift hold
+that the first round leaves. Its route of the touched nets (73,989 nets)
+started at 22:35 and had not ended when this record was written; the
+ECO's closing round, the final database, the GDS, the views and the top's
+sign-off on the current RTL have not run.

@@ -122,3 +122,4 @@ r33,router,cts,12fc5bd,,,,,,,trial t40: shift balance from the core scan mux's o
 r33,link_port,signoff,f7f585e,4.1,,6.8,,0,4453.7,trial lpL: the partition from an empty build folder at 8 threads (synthesis to views 2 h 3 min); SIGNOFF PASS 29 groups; the same figures as lpH
 r33,router,grt,f7f585e,-25.4,-190.7,-94.2,,,,trial t41: the top from synthesis on lpL at 8 threads with the shift balance of 12fc5bd (grt 1782 s); t38 -46.2 and -248.0
 r33,router,route,f7f585e,-67.1,,-46.5,,0,,trial t41: detailed route 7914 s at 8 threads (t38 3738 s), 0 markers; figures from the timing ECO first session on the routed wires (SS func_full); t38 -90.6 and -51.3
+r33,router,timing_eco,f7f585e,-6.2,,-19.8,,,,trial t41: first round before its route (estimated wires): SS setup -6.2 ps, FF func hold -1.0 ps, FF shift hold -19.8 ps (t38 with 6503d21: -7.1, -7.4, -77.9); route_top of 73989 nets started 22:35
