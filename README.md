@@ -193,8 +193,12 @@ Open (each in `signoff/pending`):
   levels again from an empty build folder on commit 12fc5bd: the partition
   (lpL) signs off with lpH's figures, and the top read -25.4 ps of setup at
   its global route (t38: -46.2 ps) with 9 shift hold endpoints below zero
-  at FF; its route, timing ECO and sign-off had not ended when these
-  figures were written (r33).
+  at FF, -67.1 ps on its routed wires (7,914 s, 0 markers; t38: -90.6
+  ps), and after its timing ECO's first repair, before that round's route,
+  -6.2 ps at SS with FF hold -1.0 ps in func_full and -19.8 ps in
+  scan_shift (t38: -7.1, -7.4 and -77.9 ps); the rest of its ECO, its
+  final database and the top's sign-off had not run when these figures
+  were written (r33).
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
   allocator alone). Once every waiting header's age has reached 255, ties
