@@ -168,3 +168,8 @@ that the first round leaves. Its route of the touched nets (73,989 nets)
 started at 22:35 and had not ended when this record was written; the
 ECO's closing round, the final database, the GDS, the views and the top's
 sign-off on the current RTL have not run.
+
+The routed top of t41 (its ``route.odb`` written to DEF and drawn by
+``flow/layout_image.py``, the partitions from lpL's final DEF) is in
+``runs/pictures/router_t41_route.png``, and the lines of its global route
+and timing ECO logs quoted above are in ``runs/excerpts/t41_grt_and_eco.txt``.
