@@ -239,8 +239,8 @@ level          IR share  IR drop, worst rail   power at TT
 The router's share covers its own grid from its pins to the partitions' pins
 and to its own cells. The partition's figures are its sign-off's (run r27)
 with the bench's workload activity. The router's come from the project's
-own check (``make check-power-ir``, run r28), since the sign-off command
-stops on the router's power table. Each partition draws its own sign-off
+own check (``make check-power-ir``, run r28); no top layout has yet been
+signed off with the corrected power table of the limits. Each partition draws its own sign-off
 power, and the router's own pins toggle as in the bench's workload run on
 the routed netlists of both levels over the bench's measure window.
 

@@ -24,9 +24,10 @@ pass, and setup, hold and slew miss by small margins on their pending rows.
 It also misses the core clock tree's skew and insertion limits, flat timing
 across the hierarchy and the static IR drop limit in the project's own
 checks. Each miss stands in `signoff/pending` with its figure and cause.
-The top's power and IR groups of the sign-off command stop on the locked
-power table (rows starting with `tool:`), and the project's own power and
-IR check stands in for them.
+The top's power and IR groups of the sign-off command judge the top with
+the corrected power table of the limits, which lists only the top's own
+macros; the top has not yet been signed off with it, and until it is, the
+project's own power and IR check of r28 stands (row `power-ir-router`).
 
 Since release 1.0, run r28 (commit fdaee7b, the top built again from its
 grid) mends the IR drop at its cause, 1.223% and 1.313% with the global
@@ -159,18 +160,15 @@ Open (each in `signoff/pending`):
   tree spreads 128 ps with its latest leaves 193 um from their node, and
   the cfg divider, the earliest sink, stands at 405 ps.
 * Flat timing across the hierarchy, for the same reasons.
-* The top's power and IR groups (`tool:` rows): the locked power table names
-  fakeregfile_64x64, which lies only inside the partitions, and the command
-  stops on it at the top, again with signoff 1.6d on r28 and r29. The
-  project's own check (`make check-power-ir`) stands in. It takes the activity of the
-  bench's workload run on the routed netlists of both levels; on r28 it
-  read 0.633% and 0.689% (trace 5,816 s at 4 threads). With a global
-  activity of 0.2 in its place, r27 read 1.543% and 1.571%, all of it at
-  row ends beside the home agents' macros fed from one side; r28's grid
-  puts a strap pair at each such row end and reads 1.223% and 1.313%
-  (runs/trials/regrid_ir.sh). The timer drops the trace's activity on
-  about 5% of the placed top's pins, mostly inputs fed from partition
-  outputs, which then count as idle, so the figure reads slightly low.
+* The top's power and IR drop by the sign-off command. The limits' power
+  table now lists only the top's own macros, and each partition copy counts
+  with the power of its own sign-off run; no top layout has been signed off
+  with it yet. Until one is, the project's own check (`make check-power-ir`)
+  stands. It takes the activity of the bench's workload run on the routed
+  netlists of both levels; on r28 it read 0.633% and 0.689% (trace 5,816 s
+  at 4 threads). The timer drops the trace's activity on about 5% of the
+  placed top's pins, mostly inputs fed from partition outputs, which then
+  count as idle, so the figure reads slightly low.
 * The top has not been signed off with the RTL of commit 64dabf9. Trial
   t35 (the top to its global route on the partition views of the RTL
   before it) read -139.7 ps of setup, most misses launched by 37 registers
