@@ -240,9 +240,10 @@ The router's share covers its own grid from its pins to the partitions' pins
 and to its own cells. The partition's figures are its sign-off's (run r27)
 with the bench's workload activity. The router's come from the project's
 own check (``make check-power-ir``, run r28); no top layout has yet been
-signed off with the corrected power table of the limits. Each partition draws its own sign-off
-power, and the router's own pins toggle as in the bench's workload run on
-the routed netlists of both levels over the bench's measure window.
+signed off with the corrected power table of the limits. Each partition
+draws its own sign-off power, and the router's own pins toggle as in the
+bench's workload run on the routed netlists of both levels over the bench's
+measure window.
 
 The IR analysis takes 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
 fakeregfile_64x64 and 0.5 mW for each fakeram7_64x28. That is 8.5 mW in each
