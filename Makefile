@@ -287,8 +287,8 @@ rate-switch-fault: $(rate_switch_netlists)
 clock_tree_env = NUM_THREADS=$(NUM_THREADS) CLOCK_TREE_ODB=$(B)/$(1)/final.odb CLOCK_TREE_PARASITICS=$(B)/$(1)/final.spef \
   CLOCK_TREE_FIGURES=$(B)/$(1)/clock_tree_final.txt
 
-.PHONY: checks check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-power-ir check-cases
-checks: check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-power-ir check-final-link_port check-final-router
+.PHONY: checks check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-ir-drop check-cases
+checks: check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-final-link_port check-final-router
 
 check-scan-flush: $(B)/link_port/final.odb $(B)/router/final.odb
 	scripts/scan_flush.sh link_port $(B)/link_port/final.odb $(B)/link_port/scan_chains.txt
@@ -298,26 +298,17 @@ check-four-state: $(B)/link_port/synth.v $(B)/router/synth.v
 	scripts/four_state.sh link_port $(B)/link_port/synth.v
 	scripts/four_state.sh router $(B)/router/synth.v $(B)/link_port/synth.v
 
-# The top's power and static IR drop at TT stand in for the sign-off
-# command's power and IR groups, which stop on the locked power table at the
-# top. Each partition draws the power of its own sign-off run, and the top's
-# cells toggle as in the bench's workload run on the routed netlists of both
-# levels, traced over the bench's measure window.
-ACTIVITY_THREADS ?= 4
-bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON_router) 2>/dev/null)
-activity_file = $(B)/router/workload.vcd
-power_ir_env = $(call flow_env,router) $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json) \
-  ACTIVITY_FILE=$(activity_file)
+# The top's static IR drop at TT with each partition's load spread over its
+# pin straps stands in for the sign-off command's IR group at the top, which
+# joins a partition's whole load to the middle of each strap. Every instance
+# draws the power of the top's sign-off run (its power table), so the check
+# runs after that run.
+ir_drop_env = LEVEL=router OUT_DIR=$(B)/router BLOCKS="$(BLOCKS_router)" POWER_REPORT=$(B)/signoff/router/power/instances.tsv \
+  LIMITS_FILE=signoff/router.limits.toml $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json)
 
-$(activity_file): $(B)/router/final.v $(B)/link_port/final.v scripts/workload_activity.sh scripts/activity_vcd.py \
-  tests/scan/asap7_cells.sh $(DESIGN_JSON_router) $(call design_files,router) $(bench_files) $(wildcard tb/models/*.v)
-	@$(call run_tool,$(B)/router/workload_activity.log,OUT_DIR=$(B)/router/activity ACTIVITY_THREADS=$(ACTIVITY_THREADS) \
-	  scripts/workload_activity.sh $(B)/router/final.v $(B)/link_port/final.v $@)
-	@grep -E "^(Window|Build|Simulation|FIGURE|VCD|Activity)" $(B)/router/workload_activity.log
-
-check-power-ir: $(B)/router/final.odb $(B)/router/final.spef $(call block_views,router) $(activity_file)
-	@$(call run_tool,$(B)/router/power_ir.log,$(power_ir_env) $(OPENROAD) scripts/power_ir.tcl)
-	@grep -E "^(Partition|Activity|Macro power|Power|Sources|IR drop|Check)" $(B)/router/power_ir.log
+check-ir-drop: $(B)/router/final.odb
+	@$(call run_tool,$(B)/router/ir_drop.log,$(ir_drop_env) $(OPENROAD) scripts/ir_drop.tcl)
+	@grep -E "^(Partition|Macro power|Power|Sources|IR drop|Check)" $(B)/router/ir_drop.log
 
 # The top's figures add each partition's own insertion behind its clock pin.
 check-clock-tree: $(B)/link_port/final.odb $(B)/router/final.odb
@@ -337,10 +328,9 @@ check-band-cut: $(B)/router/final.odb
 	$(PYTHON) scripts/band_cut.py $(B)/router/final.def
 
 # Each check fails once on a bad input of its own.
-check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb $(activity_file)
+check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb
 	tests/cases/band_cut.sh
-	$(call flow_env,router) ACTIVITY_FILE=$(activity_file) tests/cases/power_ir_hot_partition.sh $(B)/signoff/link_port/report.json
-	$(call flow_env,router) tests/cases/power_ir_wrong_activity.sh $(B)/signoff/link_port/report.json
+	$(ir_drop_env) tests/cases/ir_drop_inputs.sh
 	$(call flow_env,router) $(OPENROAD) tests/cases/router_east_scan_side.tcl
 	$(call flow_env,router) STAGE=east_scan_side $(OPENROAD) scripts/check_floorplan.tcl > $(B)/router/east_scan_side.log 2>&1; \
 	  grep "^Error: pin_sides: scan_out\[40\] is on the left edge, not right" $(B)/router/east_scan_side.log
@@ -357,29 +347,28 @@ check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.o
 # then exits non-zero unless both levels give SIGNOFF PASS and every check
 # passes (scripts/signoff_verdict.sh). The partition's sign-off runs beside
 # the top's build, and the checks beside the top's sign-off, which reads
-# nothing that they write; each step's start is stamped in
-# build/signoff_times.txt. The workload trace for the power check runs alone
-# ahead of them, because its Verilator build of the routed top takes over 8
-# GB a compile job and was killed for memory beside the top's sign-off.
+# nothing that they write; the IR drop check follows the top's sign-off,
+# whose power table it reads. Each step's start is stamped in
+# build/signoff_times.txt.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(B)
-	@rm -f $(B)/signoff_*.status $(B)/signoff_*.log $(B)/checks.log
+	@rm -f $(B)/signoff_*.status $(B)/signoff_*.log $(B)/checks.log $(B)/checks_ir_drop.log
 	@echo "start partition $$(date -u +%FT%TZ)" > $(B)/signoff_times.txt
 	-$(MAKE) gds-link_port views-link_port; echo $$? > $(B)/signoff_build_link_port.status
 	@echo "start top, partition sign-off beside it $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
 	-{ signoff run $(SIGNOFF_link_port) > $(B)/signoff_link_port.log 2>&1; echo $$? > $(B)/signoff_link_port.status; \
 	  echo "end partition sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
 	$(MAKE) gds-router; echo $$? > $(B)/signoff_build_router.status; wait
-	@echo "start workload trace $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
-	-$(MAKE) $(activity_file) > $(B)/workload_activity_make.log 2>&1; echo $$? > $(B)/signoff_workload_trace.status
 	@echo "start top sign-off and checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
 	-{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; echo $$? > $(B)/signoff_router.status; \
-	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
+	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; \
+	  $(MAKE) check-ir-drop > $(B)/checks_ir_drop.log 2>&1; echo $$? > $(B)/signoff_ir_drop.status; \
+	  echo "end IR drop check $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
 	$(MAKE) -k checks > $(B)/checks.log 2>&1; echo $$? > $(B)/signoff_checks.status; \
 	echo "end checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; wait
 	-@grep -h "^SIGNOFF" $(B)/signoff_link_port.log $(B)/signoff_router.log
-	-@grep -h "^Check" $(B)/checks.log
+	-@grep -h "^Check" $(B)/checks.log $(B)/checks_ir_drop.log
 	@cat $(B)/signoff_times.txt
 	@scripts/signoff_verdict.sh $(B)
 

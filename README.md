@@ -24,18 +24,22 @@ pass, and setup, hold and slew miss by small margins on their pending rows.
 It also misses the core clock tree's skew and insertion limits, flat timing
 across the hierarchy and the static IR drop limit in the project's own
 checks. Each miss stands in `signoff/pending` with its figure and cause.
-The top's power and IR groups of the sign-off command judge the top with
-the corrected power table of the limits, which lists only the top's own
-macros; the top has not yet been signed off with it, and until it is, the
-project's own power and IR check of r28 stands (row `power-ir-router`).
+The sign-off command's power and IR groups now judge the top (the limits'
+power table lists only the top's own macros). On trial t41's routed top
+before its timing ECO (run r34) power passes at 329.97 mW and the IR drop
+misses: 4.107% and 4.176% where the command joins each partition's load to
+the middle of its pin straps, and 2.000% and 2.029% at the home agents'
+route tables with those loads spread along the straps (`make
+check-ir-drop`); rows `router:ir` and `ir-drop-router`.
 
 Since release 1.0, run r28 (commit fdaee7b, the top built again from its
 grid) mends the IR drop at its cause, 1.223% and 1.313% with the global
 activity of release 1.0, and halves the slew and functional hold misses,
 but its top gives SIGNOFF FAIL: one home-agent register misses the port
 skew limit at FF by 2 ps, now a row of `signoff/pending`, and setup reads
--33.8 ps. Its workload-activity power check (`make check-power-ir`) passes
-at 0.633% and 0.689% (r28, commit fdaee7b).
+-33.8 ps. The power and IR check of that commit, on the bench's workload
+trace, read 0.633% and 0.689% with each macro at the specification's power
+alone (r28, commit fdaee7b).
 
 Run r29 (commit a97a0b3, r28's top with the closing round run again, its
 sessions now estimating the wires of the nets that they change) takes the
@@ -89,7 +93,7 @@ differ.
 | core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted (r28: 413.7 / 819.0 ps) | r29 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | VDD 0.633%, VSS 0.689% with the workload trace (own check; 1.223% and 1.313% with activity 0.2; r27: 1.543%, 1.571%) | r28 |
+| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | **not met**: VDD 4.107%, VSS 4.176% (sign-off IR group, t41 before its timing ECO, partitions' loads at their strap middles); 2.000%, 2.029% with those loads spread (`make check-ir-drop`), at the route tables | r34 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
 | partition utilization, routed | 53%, within one point | **not met**: 51.7% (lpH; `make check-final-link_port` fails; r27: 52.3%) | (none) | lpH, r27 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
@@ -160,15 +164,16 @@ Open (each in `signoff/pending`):
   tree spreads 128 ps with its latest leaves 193 um from their node, and
   the cfg divider, the earliest sink, stands at 405 ps.
 * Flat timing across the hierarchy, for the same reasons.
-* The top's power and IR drop by the sign-off command. The limits' power
-  table now lists only the top's own macros, and each partition copy counts
-  with the power of its own sign-off run; no top layout has been signed off
-  with it yet. Until one is, the project's own check (`make check-power-ir`)
-  stands. It takes the activity of the bench's workload run on the routed
-  netlists of both levels; on r28 it read 0.633% and 0.689% (trace 5,816 s
-  at 4 threads). The timer drops the trace's activity on about 5% of the
-  placed top's pins, mostly inputs fed from partition outputs, which then
-  count as idle, so the figure reads slightly low.
+* The top's static IR drop (rows `router:ir`, `ir-drop-router`, run r34).
+  The sign-off command joins each partition's whole 63.51 mW to the middle
+  of each of its 13 M6 pin straps, so one M7 via column a strap carries it,
+  and reads 4.107% and 4.176% there. `make check-ir-drop` solves the same
+  grid with the command's own power table and the partitions' loads spread
+  along their straps, as their own grids spread them: the partitions then
+  read under 1.5 mV, and the top misses at the home agents' route tables,
+  2.000% and 2.029%. Each route table draws 3.86 mW (Liberty's 3.36 mW at
+  the workload and the limits' 0.5 mW), and the one core M6 strap that
+  crosses it joins M7 at two places only.
 * The top has not been signed off with the RTL of commit 64dabf9. Trial
   t35 (the top to its global route on the partition views of the RTL
   before it) read -139.7 ps of setup, most misses launched by 37 registers
@@ -245,11 +250,11 @@ and runs the sign-off command and the checks (hours, outside CI). Each of its
 steps runs even when one before it failed, and it exits non-zero unless both
 levels give SIGNOFF PASS and every check passes (`scripts/signoff_verdict.sh`,
 with its cases in `tests/cases/signoff_verdict.sh`).
-`make check-power-ir` first traces the bench's `workload` run on the routed
-netlists of both levels over its measure window into
-`build/router/workload.vcd` (`scripts/workload_activity.sh`). With the
-synthesized top it took 83 minutes at 4 threads, about half of it in
-Verilator's build.
+`make check-ir-drop` reads the power table of the top's sign-off run
+(`build/signoff/router/power/instances.tsv`) and the partition's sign-off
+report, so it runs after both; `make signoff` starts it when the top's
+sign-off ends. Its cases are `tests/cases/ir_drop_inputs.sh` (in `make
+check-cases`).
 `make handoff` writes each level's hand-off views into `build/handoff`, and
 `make rate-switch`, `rate-switch-ff` and `rate-switch-fault` run the
 rate-switch netlist simulation and its fault case (outside CI).
