@@ -229,26 +229,29 @@ join the partitions' M6 straps inside. The chip feeds them from above.
 Static IR drop may reach 3% of each rail from the router's supply pins to any
 cell. The levels' drops add, so each level has half of it.
 
-=============  ========  ====================  ========================
-level          IR share  IR drop, worst rail   power at TT
-=============  ========  ====================  ========================
-``router``     1.5%      0.689% (VSS)          44.3 mW own cells
-``link_port``  1.5%      0.94% (VSS)           63.8 mW
-=============  ========  ====================  ========================
+=============  ========  ==========================  =======================
+level          IR share  IR drop, worst rail         power at TT
+=============  ========  ==========================  =======================
+``router``     1.5%      2.029% (VSS), **not met**   329.97 mW in all, 35.74
+                                                     mW of it own cells
+``link_port``  1.5%      1.141%                      63.51 mW
+=============  ========  ==========================  =======================
 
 The router's share covers its own grid from its pins to the partitions' pins
-and to its own cells. The partition's figures are its sign-off's (run r27)
-with the bench's workload activity. The router's come from the project's
-own check (``make check-power-ir``, run r28); no top layout has yet been
-signed off with the corrected power table of the limits. Each partition
-draws its own sign-off power, and the router's own pins toggle as in the
-bench's workload run on the routed netlists of both levels over the bench's
-measure window.
+and to its own cells. Every figure comes from the sign-off command's power
+run on the bench's workload at TT: the partition's from its sign-off (trial
+lpL), the router's from ``signoff run --only power,ir`` on trial t41's
+routed top before its timing ECO (run r34), in which each partition draws
+the power of its own sign-off run. The router's IR drop in the table is the
+project's check (``make check-ir-drop``) on that run's power table, with
+each partition's load spread along its M6 pin straps; the command itself
+joins a partition's whole load to the middle of each strap and reads
+4.176% there. The router misses its share at the home agents' route tables
+(run r34).
 
-The IR analysis takes 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
-fakeregfile_64x64 and 0.5 mW for each fakeram7_64x28. That is 8.5 mW in each
-partition and 7.0 mW in the router's own band, 41 mW in all. These are the
-analysis settings, not measurements.
+Each macro's power in the IR analysis is Liberty's at the workload plus the
+limits' figure: 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
+fakeregfile_64x64 and 0.5 mW for each fakeram7_64x28.
 
 Views
 -----

@@ -54,8 +54,21 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRIDS
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeram7_64x28} \
+  -cells {fakeregfile_128x64} \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The route tables are 6 um tall, so one core M6 strap at most crosses each,
+# and its two crossings with M7 fed the whole macro: 14.0 mV at TT on trial
+# t41 (scripts/ir_drop.tcl). Their grid brings M6 straps of its own, each
+# joined to every M7 strap that crosses the macro.
+define_pdn_grid -name table -voltage_domains CORE -macro \
+  -cells {fakeram7_64x28} \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid table -layer M6 -width 0.288 -spacing 0.096 -pitch 1.62 -offset 0.3
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+add_pdn_connect -grid table -layers {M6 M7} -cut_pitch {0.34 0.08}
