@@ -14,7 +14,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # strap of the row may stand up to 5.4 um from its end. On r27 such a rail
 # stub, fed from one side only, held the whole IR miss: the drop rose from
 # 3.6 mV at the strap to 10.8 mV at the row's end in the centre gap, where
-# clock buffers sit (scripts/power_ir.tcl, activity 0.2). Every row end
+# clock buffers sit (the IR check of r27, activity 0.2). Every row end
 # inside the core gets an M5 strap pair of its own, ground first as in the
 # regular straps, which pdngen cuts again at the macros' halos.
 set strap_width 0.12
