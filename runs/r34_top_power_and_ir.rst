@@ -1,0 +1,84 @@
+r34 The top's power and IR drop by the sign-off command; the route tables' grid
+================================================================================
+
+The limits' power table now lists only the top's own macros, so the
+sign-off command's power and IR groups run at the top for the first time.
+This record gives what they read on trial t41's routed top, why the IR
+drop misses, the project's IR check that now takes the command's own power
+table, and the grid change that follows (commits ``4c9549d``, ``f336147``).
+The figures below name the run that made them.
+
+The command at the top (t41, before its timing ECO)
+---------------------------------------------------
+
+Run: ``signoff run`` with a copy of ``signoff/router.toml`` whose build
+folder holds t41's ``route.odb`` as ``final.odb`` (signoff 1.6d,
+``--only power,ir``; 23 min 24 s), on the machine beside the top's ECO.
+
+* power: PASS, 17 items, 537 s. 100% of 238,038 pins annotated by the
+  workload ``test=workload``; 329.97 mW at TT in func_full, of which
+  294.23 mW macros (each ``link_port`` at the 63.51 mW of its own sign-off
+  run, trial lpL), 11.12 mW clock, 0.99 mW leakage.
+* ir: FAIL, 1,400 s. ``drop/VDD: 4.1067 %`` (28.7 mV) and ``drop/VSS:
+  4.1763 %`` (29.2 mV) against 1.5, both at ``u_port3 (646.596, 143.187)``,
+  fed over the top's 206 and 205 M7 pin shapes.
+
+Why the command reads 4.1%
+--------------------------
+
+The command's ``ir/VDD.current.csv`` shows each partition's whole load
+entering at one column of nodes, the middle of each of its 13 M6 pin
+straps (x = 93.204 um on ``u_port0``). On the strap at y = 143.187 um,
+5.373 mA runs along M6 from the M7 crossing at x = 91.232 um, and 4.938 mA
+of it comes down that crossing's one M6 to M7 via array; the crossings
+further along the strap carry 0.4 mA or less. Inside the partition its own
+grid spreads the load over every crossing of its straps, so the drop at
+the strap middles is one that the partition never sees. The voltage file
+lists one node for each partition, all four at y = 143.187 um; u_port3,
+farthest from the strip's middle, is the worst.
+
+The project's IR check on the command's power table
+---------------------------------------------------
+
+``scripts/ir_drop.tcl`` (``make check-ir-drop``) replaces the earlier power
+and IR check and its workload trace. It reads the command's own power
+table (``power/instances.tsv``), adds the limits' ``macro_mw`` to each
+macro as the command does, gives each partition the power of its own
+sign-off run, cuts the partitions' pin straps into pieces of 5.4 um so
+that their loads reach every M7 crossing, and solves both rails. On the
+same database and table:
+
+* power for the grid: 329.97 mW on 357,606 instances (cells 35.74 mW,
+  macros and partitions 294.23 mW), the command's total;
+* layer and via resistances from the database, the same as the command's
+  (M1 1.268, M6 0.380, M7 0.401 ohm a square; V6 8.2 ohm a cut);
+* VDD 14.00 mV (2.000%) and VSS 14.20 mV (2.029%): FAIL, at
+  ``u_ha1/u_lookup.u_table.u_macro``; the partitions' pins read 1.00 to
+  1.37 mV and the worst standard cell pin 6.61 mV.
+
+Its case, ``tests/cases/ir_drop_inputs.sh``, ran on the same inputs: a
+missing table, a wrong header, an unparsed line, an instance that the
+layout lacks, an instance without power, no macro table, an unreadable
+partition figure and partitions at a hundred times their power (19.571%
+and 19.000%) each fail the check. PASS.
+
+The route tables
+----------------
+
+Each route table (``fakeram7_64x28``, 14.63 by 6.0 um) draws 3.86 mW:
+3.36 mW of Liberty power at the workload and the limits' 0.5 mW. Its M4
+pins are joined by the macro grid's M5 straps at 2.16 um, and those reach
+the core grid only where a core M6 strap crosses them: on ``u_ha1``'s
+table (36.24 to 42.24 um high) that is the one VDD strap at y = 40.857 um,
+and it meets M7 at x = 382.56 and 393.36 um only. The command's current
+file shows 2.717 and 2.109 mA in those two M6 to M7 vias.
+
+Commit ``f336147`` gives the route tables a macro grid of their own, the
+same M5 straps and M6 straps of 0.288 um at a pitch of 1.62 um, each joined
+to every M7 strap over the macro. Trial (``runs/trials/regrid_ir.sh`` on
+t41's ``route.odb`` with the command's table above; the signal wires keep
+their places): VDD 9.58 mV (1.369%) and VSS 9.67 mV (1.381%), PASS, the
+worst now at ``u_ha0/u_buffer.u_low.u_macro`` (fakeregfile_128x64).
+
+Trial t42 (commit ``6528b11``, the grid above) builds the top again from
+its grid stage on lpL's views, in a build folder of its own.

@@ -173,7 +173,11 @@ Open (each in `signoff/pending`):
   read under 1.5 mV, and the top misses at the home agents' route tables,
   2.000% and 2.029%. Each route table draws 3.86 mW (Liberty's 3.36 mW at
   the workload and the limits' 0.5 mW), and the one core M6 strap that
-  crosses it joins M7 at two places only.
+  crosses it joins M7 at two places only. Commit f336147 gives the route
+  tables a grid of their own with M6 straps joined to every M7 strap over
+  them; on t41's routed top with the same power table it reads 1.369% and
+  1.381% (trial, `runs/trials/regrid_ir.sh`), and trial t42 builds the top
+  on it.
 * The top has not been signed off with the RTL of commit 64dabf9. Trial
   t35 (the top to its global route on the partition views of the RTL
   before it) read -139.7 ps of setup, most misses launched by 37 registers
