@@ -80,5 +80,16 @@ t41's ``route.odb`` with the command's table above; the signal wires keep
 their places): VDD 9.58 mV (1.369%) and VSS 9.67 mV (1.381%), PASS, the
 worst now at ``u_ha0/u_buffer.u_low.u_macro`` (fakeregfile_128x64).
 
+A second trial gave the 128x64 register files the same M6 straps with M6
+to M7 vias. pdngen then left both of ``u_ha0``'s register files without a
+supply connection (PSM-0039), and the check failed on it, ``FAIL (error:
+PSM-0069)``, as it must on a grid that does not reach a macro. That grid
+was not taken.
+
 Trial t42 (commit ``6528b11``, the grid above) builds the top again from
-its grid stage on lpL's views, in a build folder of its own.
+its grid stage on lpL's views, in a build folder of its own, at 12 threads
+for every stage, since it runs alone on the machine. Trial t41's timing ECO
+was stopped to make room for it, in the full route of its first round
+after 5,936 s (first optimization iteration 80% done, 6,607 markers), so
+t41's routed first round was not read; its databases up to
+``timing_eco_mux.odb`` remain.
