@@ -45,11 +45,17 @@ puts "PDN: [llength $end_straps] M5 strap pairs at row ends beside macros"
 # PARTITION MIDDLES
 # The sign-off command's IR analysis joins each partition's whole load to the
 # middle of each of its M6 pin straps, and on trial t41 the nearest M7 strap
-# stood 2 um from that middle: 4.107% (run r34). Each partition gets an M7
-# strap pair of its own, power first, on either side of its middle column,
-# so that every strap's middle meets a supply pin within 0.34 um.
+# stood 2 um from that middle: 4.107% (run r34). One power and ground M7
+# pair beside the middle brought it to 1.601%, most of it in the one M6 to
+# M7 via and the 0.6 um of strap that carried the whole load of each power
+# strap (trial on t41). Each partition now gets two M7 pairs, ground first,
+# whose power strap is centred on its middle column and whose ground straps
+# stand on either side of it, so that each ground strap's load splits
+# between two vias. A strap's offset is its centre line; pdngen keeps only
+# one of two stripe commands that meet here, so both pairs come from one.
 set m7_width 0.544
 set m7_spacing 0.128
+set m7_step [expr {$m7_width + $m7_spacing}]
 set middles {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
@@ -58,11 +64,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set box [$inst getBBox]
   set middle [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
   lappend middles [format %.3f $middle]
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch 10.8 \
-    -offset [format %.3f [expr {$middle - $m7_spacing / 2.0 - $m7_width - $core_x0}]] -number_of_straps 1 \
-    -starts_with POWER -extend_to_boundary
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [format %.3f [expr {2 * $m7_step}]] \
+    -starts_with GROUND -offset [format %.3f [expr {$middle - $m7_step - $core_x0}]] -number_of_straps 2 -extend_to_boundary
 }
-puts "PDN: M7 strap pairs over the partitions' middles at [join $middles {, }] um"
+puts "PDN: M7 straps over the partitions' middles at [join $middles {, }] um"
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default M6 to M7 vias stand 34 nm apart against the 45 nm that the
