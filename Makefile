@@ -287,7 +287,7 @@ rate-switch-fault: $(rate_switch_netlists)
 clock_tree_env = NUM_THREADS=$(NUM_THREADS) CLOCK_TREE_ODB=$(B)/$(1)/final.odb CLOCK_TREE_PARASITICS=$(B)/$(1)/final.spef \
   CLOCK_TREE_FIGURES=$(B)/$(1)/clock_tree_final.txt
 
-.PHONY: checks check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-ir-drop check-cases
+.PHONY: checks check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-cases
 checks: check-scan-flush check-four-state check-clock-tree check-flat-timing check-band-cut check-final-link_port check-final-router
 
 check-scan-flush: $(B)/link_port/final.odb $(B)/router/final.odb
@@ -297,18 +297,6 @@ check-scan-flush: $(B)/link_port/final.odb $(B)/router/final.odb
 check-four-state: $(B)/link_port/synth.v $(B)/router/synth.v
 	scripts/four_state.sh link_port $(B)/link_port/synth.v
 	scripts/four_state.sh router $(B)/router/synth.v $(B)/link_port/synth.v
-
-# The top's static IR drop at TT with each partition's load spread over its
-# pin straps stands in for the sign-off command's IR group at the top, which
-# joins a partition's whole load to the middle of each strap. Every instance
-# draws the power of the top's sign-off run (its power table), so the check
-# runs after that run.
-ir_drop_env = LEVEL=router OUT_DIR=$(B)/router BLOCKS="$(BLOCKS_router)" POWER_REPORT=$(B)/signoff/router/power/instances.tsv \
-  LIMITS_FILE=signoff/router.limits.toml $(foreach b,$(BLOCKS_router),BLOCK_REPORT_$(b)=$(B)/signoff/$(b)/report.json)
-
-check-ir-drop: $(B)/router/final.odb
-	@$(call run_tool,$(B)/router/ir_drop.log,$(ir_drop_env) $(OPENROAD) scripts/ir_drop.tcl)
-	@grep -E "^(Partition|Macro power|Power|Sources|IR drop|Check)" $(B)/router/ir_drop.log
 
 # The top's figures add each partition's own insertion behind its clock pin.
 check-clock-tree: $(B)/link_port/final.odb $(B)/router/final.odb
@@ -330,7 +318,6 @@ check-band-cut: $(B)/router/final.odb
 # Each check fails once on a bad input of its own.
 check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.odb
 	tests/cases/band_cut.sh
-	$(ir_drop_env) tests/cases/ir_drop_inputs.sh
 	$(call flow_env,router) $(OPENROAD) tests/cases/router_east_scan_side.tcl
 	$(call flow_env,router) STAGE=east_scan_side $(OPENROAD) scripts/check_floorplan.tcl > $(B)/router/east_scan_side.log 2>&1; \
 	  grep "^Error: pin_sides: scan_out\[40\] is on the left edge, not right" $(B)/router/east_scan_side.log
@@ -347,13 +334,12 @@ check-cases: $(B)/link_port/final.odb $(B)/link_port/synth.v $(B)/router/final.o
 # then exits non-zero unless both levels give SIGNOFF PASS and every check
 # passes (scripts/signoff_verdict.sh). The partition's sign-off runs beside
 # the top's build, and the checks beside the top's sign-off, which reads
-# nothing that they write; the IR drop check follows the top's sign-off,
-# whose power table it reads. Each step's start is stamped in
+# nothing that they write; each step's start is stamped in
 # build/signoff_times.txt.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(B)
-	@rm -f $(B)/signoff_*.status $(B)/signoff_*.log $(B)/checks.log $(B)/checks_ir_drop.log
+	@rm -f $(B)/signoff_*.status $(B)/signoff_*.log $(B)/checks.log
 	@echo "start partition $$(date -u +%FT%TZ)" > $(B)/signoff_times.txt
 	-$(MAKE) gds-link_port views-link_port; echo $$? > $(B)/signoff_build_link_port.status
 	@echo "start top, partition sign-off beside it $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
@@ -362,13 +348,11 @@ signoff:
 	$(MAKE) gds-router; echo $$? > $(B)/signoff_build_router.status; wait
 	@echo "start top sign-off and checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt
 	-{ signoff run $(SIGNOFF_router) > $(B)/signoff_router.log 2>&1; echo $$? > $(B)/signoff_router.status; \
-	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; \
-	  $(MAKE) check-ir-drop > $(B)/checks_ir_drop.log 2>&1; echo $$? > $(B)/signoff_ir_drop.status; \
-	  echo "end IR drop check $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
+	  echo "end top sign-off $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; } & \
 	$(MAKE) -k checks > $(B)/checks.log 2>&1; echo $$? > $(B)/signoff_checks.status; \
 	echo "end checks $$(date -u +%FT%TZ)" >> $(B)/signoff_times.txt; wait
 	-@grep -h "^SIGNOFF" $(B)/signoff_link_port.log $(B)/signoff_router.log
-	-@grep -h "^Check" $(B)/checks.log $(B)/checks_ir_drop.log
+	-@grep -h "^Check" $(B)/checks.log
 	@cat $(B)/signoff_times.txt
 	@scripts/signoff_verdict.sh $(B)
 

@@ -232,22 +232,21 @@ cell. The levels' drops add, so each level has half of it.
 =============  ========  ==========================  =======================
 level          IR share  IR drop, worst rail         power at TT
 =============  ========  ==========================  =======================
-``router``     1.5%      2.029% (VSS), **not met**   329.97 mW in all, 35.74
+``router``     1.5%      4.176% (VSS), **not met**   329.97 mW in all, 35.74
                                                      mW of it own cells
 ``link_port``  1.5%      1.141%                      63.51 mW
 =============  ========  ==========================  =======================
 
 The router's share covers its own grid from its pins to the partitions' pins
 and to its own cells. Every figure comes from the sign-off command's power
-run on the bench's workload at TT: the partition's from its sign-off (trial
-lpL), the router's from ``signoff run --only power,ir`` on trial t41's
-routed top before its timing ECO (run r34), in which each partition draws
-the power of its own sign-off run. The router's IR drop in the table is the
-project's check (``make check-ir-drop``) on that run's power table, with
-each partition's load spread along its M6 pin straps; the command itself
-joins a partition's whole load to the middle of each strap and reads
-4.176% there. The router misses its share at the home agents' route tables
-(run r34).
+and IR groups on the bench's workload at TT: the partition's from its
+sign-off (trial lpL), the router's from ``signoff run --only power,ir`` on
+trial t41's routed top before its timing ECO (run r34), in which each
+partition draws the power of its own sign-off run. The analysis joins each
+partition's load to the middle of each of its M6 pin straps. The router's
+grid has since gained M7 straps over those middles and M6 straps over its
+route tables; on t41's routed top with that grid the command reads 1.383%
+(trial, run r34). No layout with it has been signed off yet.
 
 Each macro's power in the IR analysis is Liberty's at the workload plus the
 limits' figure: 1.5 mW for each fakeregfile_128x64, 1.0 mW for each

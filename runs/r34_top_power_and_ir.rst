@@ -86,9 +86,47 @@ supply connection (PSM-0039), and the check failed on it, ``FAIL (error:
 PSM-0069)``, as it must on a grid that does not reach a macro. That grid
 was not taken.
 
-Trial t42 (commit ``6528b11``, the grid above) builds the top again from
-its grid stage on lpL's views, in a build folder of its own, at 12 threads
-for every stage, since it runs alone on the machine. Trial t41's timing ECO
+The partitions' strap middles
+-----------------------------
+
+The route tables' grid leaves the command's own figure where it was, at
+the partitions' strap middles, since the command joins each partition's
+load there whatever the top's grid does around it. The top's M7 straps can
+meet it there: those middles stand at x = 93.204, 277.668, 462.132 and
+646.596 um, and on ``u_port0`` the regular strap that carried its load
+stood at x = 91.232 um, 2 um away. Trials on t41's ``route.odb`` with the route tables' grid (the
+command with ``--only power,ir`` on each regridded database, run from the
+project root with the copied configuration):
+
+* Commit ``a73a975``, one M7 pair per partition, power left of the middle
+  and ground over it: ``drop/VDD: 1.601 %`` (11.2 mV at ``u_port2
+  (462.132, 143.187)``), VSS within 1.5; power 329.96 mW. Its current file
+  shows 4.717 mA down the one M6 to M7 via array at x = 461.524 um and
+  5.925 mA along the last 0.6 um of the strap, so the via and that piece
+  of strap hold the drop. The project's check on the same database reads
+  the route tables' figures above (1.369% and 1.381%), as its loads do not
+  gather at the middles.
+* Commit ``b216f42``, two pairs per partition from one stripe command,
+  ground first, so that a power strap is centred on the middle and a
+  ground strap stands on either side of it (a second stripe command over
+  the same place was dropped by pdngen without a message in three
+  variants, so both pairs come from one command with a pitch of 1.344 um;
+  a stripe's offset is its centre line): ``PASS ir 2 of 2 items``, 1,752
+  s; worst 9.678 mV (1.383%) at ``u_ha0/u_buffer.u_low.u_macro`` (VSS),
+  the partitions no longer the worst; power 329.96 mW. The project's check
+  on the same database read the same places and 1.369% and 1.381%.
+
+With that grid the command's figure and the project's check agree within
+0.02 points and name the same macro, so the command measures the top's IR
+drop, and the project's check would only repeat it: ``scripts/ir_drop.tcl``,
+``make check-ir-drop`` and its case leave the tree (commit after
+``b216f42``). ``runs/trials/regrid_ir.sh`` runs at ``b216f42``.
+
+Trial t42 builds the top again from its grid stage on lpL's views, in a
+build folder of its own, at 12 threads for every stage, since it runs
+alone on the machine. It was started on commit ``6528b11`` and restarted on
+``a73a975`` and then on ``b216f42``, each time within its placement or
+tree stage. Trial t41's timing ECO
 was stopped to make room for it, in the full route of its first round
 after 5,936 s (first optimization iteration 80% done, 6,607 markers), so
 t41's routed first round was not read; its databases up to

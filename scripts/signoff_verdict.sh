@@ -23,16 +23,14 @@ for level in link_port router; do
 done
 
 # BUILD STEPS AND PROJECT CHECKS
-for step in build_link_port build_router ir_drop checks; do
+for step in build_link_port build_router checks; do
   status=$(cat "$build/signoff_$step.status" 2>/dev/null)
   [ "$status" = 0 ] || miss "$step exited with '${status:-no status}'"
 done
-for log in checks.log checks_ir_drop.log; do
-  checks=$(grep -c "^Check " "$build/$log" 2>/dev/null)
-  [ "${checks:-0}" -gt 0 ] || miss "no Check line in $build/$log"
-  unpassed=$(grep -h "^Check " "$build/$log" 2>/dev/null | grep -Ev "^Check [^:]*: PASS")
-  [ -z "$unpassed" ] || miss "checks not passed: $(echo "$unpassed" | head -n 3 | tr '\n' ' ')"
-done
+checks=$(grep -c "^Check " "$build/checks.log" 2>/dev/null)
+[ "${checks:-0}" -gt 0 ] || miss "no Check line in $build/checks.log"
+unpassed=$(grep -h "^Check " "$build/checks.log" 2>/dev/null | grep -Ev "^Check [^:]*: PASS")
+[ -z "$unpassed" ] || miss "checks not passed: $(echo "$unpassed" | head -n 3 | tr '\n' ' ')"
 
 if [ "$failures" -eq 0 ]; then
   echo "Signoff verdict: PASS, both levels signed off and every check passed"

@@ -7,8 +7,11 @@
 # signal wires keep their places, so shorts with the new straps are not
 # looked at. It judges a grid before a rebuild and is no sign-off figure.
 # Used for run r28's grid (runs/r28_grid_and_closing_round.rst, with the
-# earlier check on an activity of 0.2, commit d2c7e2a) and for the grid over
-# the home agents' macros of run r34 (runs/r34_top_power_and_ir.rst).
+# earlier check on an activity of 0.2, commit d2c7e2a) and for the route
+# tables' grid of run r34 (runs/r34_top_power_and_ir.rst). It runs at commit
+# b216f42, the last that holds scripts/ir_drop.tcl; since then the sign-off
+# command alone judges the top's IR drop (signoff run --only power,ir on a
+# configuration whose build folder holds the regridded database).
 # Usage: runs/trials/regrid_ir.sh BUILD_DIR ROUTED_ODB POWER_TABLE WORK_DIR
 #   (from the project root; BUILD_DIR holds link_port's views and sign-off)
 set -euo pipefail

@@ -13,12 +13,11 @@ passing_run() {
     echo "SIGNOFF PASS $level (signed off): 28 passed" > "$dir/signoff_$level.log"
     echo 0 > "$dir/signoff_$level.status"
   done
-  for step in build_link_port build_router ir_drop checks; do
+  for step in build_link_port build_router checks; do
     echo 0 > "$dir/signoff_$step.status"
   done
   printf '%s\n' "Check scan_flush router: PASS (68 chains)" "Check flat_timing router: PASS (setup and hold met)" \
     > "$dir/checks.log"
-  echo "Check ir_drop router: PASS (VDD 6.58 mV (0.940%), VSS 6.60 mV (0.943%), within 1.5%)" > "$dir/checks_ir_drop.log"
 }
 
 expect() {
@@ -62,14 +61,6 @@ passing_run "$work/check_failed"
 echo "Check flat_timing router: FAIL (2 failure(s))" >> "$work/check_failed/checks.log"
 expect fail check_failed
 
-passing_run "$work/ir_drop_failed"
-echo "Check ir_drop router: FAIL (VDD 1.743% over 1.5% of 0.7 V)" > "$work/ir_drop_failed/checks_ir_drop.log"
-expect fail ir_drop_failed
-
-passing_run "$work/no_ir_drop"
-rm "$work/no_ir_drop/checks_ir_drop.log"
-expect fail no_ir_drop
-
 passing_run "$work/no_checks"
 rm "$work/no_checks/checks.log"
 expect fail no_checks
@@ -79,7 +70,7 @@ echo 2 > "$work/checks_status/signoff_checks.status"
 expect fail checks_status
 
 passing_run "$work/no_status"
-rm "$work/no_status/signoff_ir_drop.status"
+rm "$work/no_status/signoff_checks.status"
 expect fail no_status
 
 [ "$failures" -eq 0 ] && echo "Signoff verdict cases: PASS" || echo "Signoff verdict cases: FAIL ($failures)"

@@ -27,10 +27,10 @@ checks. Each miss stands in `signoff/pending` with its figure and cause.
 The sign-off command's power and IR groups now judge the top (the limits'
 power table lists only the top's own macros). On trial t41's routed top
 before its timing ECO (run r34) power passes at 329.97 mW and the IR drop
-misses: 4.107% and 4.176% where the command joins each partition's load to
-the middle of its pin straps, and 2.000% and 2.029% at the home agents'
-route tables with those loads spread along the straps (`make
-check-ir-drop`); rows `router:ir` and `ir-drop-router`.
+misses at 4.107% and 4.176%, where the command joins each partition's load
+to the middle of its pin straps and at the home agents' route tables (row
+`router:ir`). The top's grid now meets both places; on t41's routed top
+with it the command reads 1.383% (trial).
 
 Since release 1.0, run r28 (commit fdaee7b, the top built again from its
 grid) mends the IR drop at its cause, 1.223% and 1.313% with the global
@@ -93,7 +93,7 @@ differ.
 | core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted (r28: 413.7 / 819.0 ps) | r29 |
 | cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
 | rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | **not met**: VDD 4.107%, VSS 4.176% (sign-off IR group, t41 before its timing ECO, partitions' loads at their strap middles); 2.000%, 2.029% with those loads spread (`make check-ir-drop`), at the route tables | r34 |
+| static IR drop per rail | 1.5% a level | 1.141% (sign-off IR group, lpH; r27: 0.941%) | **not met**: VDD 4.107%, VSS 4.176% (sign-off IR group, t41 before its timing ECO); 1.383% with the grid of commit b216f42 on the same top (trial) | r34 |
 | SLVT share | at most 32% | 17.6% | 16.1% | r28 |
 | partition utilization, routed | 53%, within one point | **not met**: 51.7% (lpH; `make check-final-link_port` fails; r27: 52.3%) | (none) | lpH, r27 |
 | plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
@@ -164,20 +164,17 @@ Open (each in `signoff/pending`):
   tree spreads 128 ps with its latest leaves 193 um from their node, and
   the cfg divider, the earliest sink, stands at 405 ps.
 * Flat timing across the hierarchy, for the same reasons.
-* The top's static IR drop (rows `router:ir`, `ir-drop-router`, run r34).
-  The sign-off command joins each partition's whole 63.51 mW to the middle
-  of each of its 13 M6 pin straps, so one M7 via column a strap carries it,
-  and reads 4.107% and 4.176% there. `make check-ir-drop` solves the same
-  grid with the command's own power table and the partitions' loads spread
-  along their straps, as their own grids spread them: the partitions then
-  read under 1.5 mV, and the top misses at the home agents' route tables,
-  2.000% and 2.029%. Each route table draws 3.86 mW (Liberty's 3.36 mW at
-  the workload and the limits' 0.5 mW), and the one core M6 strap that
-  crosses it joins M7 at two places only. Commit f336147 gives the route
-  tables a grid of their own with M6 straps joined to every M7 strap over
-  them; on t41's routed top with the same power table it reads 1.369% and
-  1.381% (trial, `runs/trials/regrid_ir.sh`), and trial t42 builds the top
-  on it.
+* The top's static IR drop (row `router:ir`, run r34). On t41 the sign-off
+  command read 4.107% and 4.176%. It joins each partition's whole 63.51 mW
+  to the middle of each of its 13 M6 pin straps, and the nearest M7 strap
+  stood 2 um away; and each home-agent route table draws 3.86 mW (Liberty's
+  3.36 mW at the workload and the limits' 0.5 mW) through the one core M6
+  strap that crosses it, which met M7 at two places only. Commit f336147
+  gives the route tables M6 straps of their own joined to every M7 strap
+  over them, and commit b216f42 puts two M7 pairs over each partition's
+  middle, power centred on it. With both, the command on t41's routed top
+  reads 1.383% (trial, 9.68 mV at a home agent's 128x64 register file).
+  Trial t42 is built on that grid.
 * The top has not been signed off with the RTL of commit 64dabf9. Trial
   t35 (the top to its global route on the partition views of the RTL
   before it) read -139.7 ps of setup, most misses launched by 37 registers
@@ -256,11 +253,6 @@ and runs the sign-off command and the checks (hours, outside CI). Each of its
 steps runs even when one before it failed, and it exits non-zero unless both
 levels give SIGNOFF PASS and every check passes (`scripts/signoff_verdict.sh`,
 with its cases in `tests/cases/signoff_verdict.sh`).
-`make check-ir-drop` reads the power table of the top's sign-off run
-(`build/signoff/router/power/instances.tsv`) and the partition's sign-off
-report, so it runs after both; `make signoff` starts it when the top's
-sign-off ends. Its cases are `tests/cases/ir_drop_inputs.sh` (in `make
-check-cases`).
 `make handoff` writes each level's hand-off views into `build/handoff`, and
 `make rate-switch`, `rate-switch-ff` and `rate-switch-fault` run the
 rate-switch netlist simulation and its fault case (outside CI).
