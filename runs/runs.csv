@@ -123,3 +123,8 @@ r33,link_port,signoff,f7f585e,4.1,,6.8,,0,4453.7,trial lpL: the partition from a
 r33,router,grt,f7f585e,-25.4,-190.7,-94.2,,,,trial t41: the top from synthesis on lpL at 8 threads with the shift balance of 12fc5bd (grt 1782 s); t38 -46.2 and -248.0
 r33,router,route,f7f585e,-67.1,,-46.5,,0,,trial t41: detailed route 7914 s at 8 threads (t38 3738 s), 0 markers; figures from the timing ECO first session on the routed wires (SS func_full); t38 -90.6 and -51.3
 r33,router,timing_eco,f7f585e,-6.2,,-19.8,,,,trial t41: first round before its route (estimated wires): SS setup -6.2 ps, FF func hold -1.0 ps, FF shift hold -19.8 ps (t38 with 6503d21: -7.1, -7.4, -77.9); route_top of 73989 nets started 22:35
+r34,router,power_ir,4200b81,,,,,,,trial t41 route.odb (before its timing ECO) with signoff run --only power,ir: power PASS 329.97 mW at TT; IR FAIL 4.107% VDD 4.176% VSS at u_port3's strap middle (partition loads joined at strap middles)
+r34,router,power_ir,f336147,,,,,,,route tables' grid regridded on t41 route.odb; project's check on the command's power table: 1.369% VDD 1.381% VSS (before: 2.000% and 2.029% at u_ha1's route table)
+r34,router,power_ir,a73a975,,,,,,,one M7 pair over each partition's middle regridded on t41 route.odb; command IR FAIL VDD 1.601% at u_port2 (VSS within)
+r34,router,power_ir,b216f42,,,,,,,two M7 pairs over each partition's middle regridded on t41 route.odb; command IR PASS 1.383% (9.678 mV at u_ha0/u_buffer.u_low.u_macro); power 329.96 mW
+r34,router,timing_eco,f7f585e,,,,,,,trial t41: timing ECO stopped in its first round's route after 5936 s (iteration 1 at 80% with 6607 markers) to give the machine to t42
