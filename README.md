@@ -202,8 +202,8 @@ Open (each in `signoff/pending`):
   -6.2 ps at SS with FF hold -1.0 ps in func_full and -19.8 ps in
   scan_shift (t38: -7.1, -7.4 and -77.9 ps) (r33). Its ECO was stopped in
   that round's route, since t41's grid misses the IR drop limit; trial t42
-  builds the top again from its grid stage with the route tables' grid
-  (commit 6528b11, run r34) and had not reached its sign-off when this was
+  builds the top again from its grid stage with the new grid
+  (commit b216f42, run r34) and had not reached its sign-off when this was
   written.
 * The allocator's mend adds one gate level to the path into its grant
   register, the top's worst setup path (+15 ps in a synthesis of the
