@@ -131,3 +131,23 @@ was stopped to make room for it, in the full route of its first round
 after 5,936 s (first optimization iteration 80% done, 6,607 markers), so
 t41's routed first round was not read; its databases up to
 ``timing_eco_mux.odb`` remain.
+
+Trial t42 to its global route
+-----------------------------
+
+``make gds-router views-router NUM_THREADS=12`` in a checkout of commit
+``b216f42`` whose build folder holds lpL's partition and t41's synthesis,
+floorplan and scan stages (their content stamps unchanged):
+
+* grid 25 s; ``PDN: M7 straps over the partitions' middles at 93.204,
+  277.668, 462.132, 646.596 um``;
+* placement 1,686 s; tree stage 2,622 s and its shift session 472 s, on a
+  machine shared with CI and the grid trials: setup -28.3 ps, FF hold
+  -137.0 ps, 2,374 hold buffers, shift balance and FF shift hold -55.4 ps,
+  the same figures as t41's, so the grid change left placement and tree
+  alone;
+* global route 1,826 s, 74,005 nets, no overflow (M7 10.85% used): setup
+  -22.2 ps, total -151.8 ps, FF hold -97.0 ps (t41: -25.4, -190.7 and
+  -94.2 ps).
+
+Its detailed route started at 04:41 UTC on 2026-12-25.
