@@ -150,4 +150,8 @@ floorplan and scan stages (their content stamps unchanged):
   -22.2 ps, total -151.8 ps, FF hold -97.0 ps (t41: -25.4, -190.7 and
   -94.2 ps).
 
-Its detailed route started at 04:41 UTC on 2026-12-25.
+Its detailed route started at 04:41 UTC on 2026-12-25 at 12 threads; its
+0th iteration took 23 min 16 s (t41 at 8 threads: 36 min 6 s) and left
+22,246 markers (t41: 21,111), with a memory peak of 27.7 GB. The route,
+its timing ECO, the final database and the top's sign-off had not run to
+their end when this record was written.
