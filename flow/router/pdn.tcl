@@ -88,9 +88,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # The route tables are 6 um tall, so one core M6 strap at most crosses each,
-# and its two crossings with M7 fed the whole macro: 14.0 mV at TT on trial
-# t41 (scripts/ir_drop.tcl). Their grid brings M6 straps of its own, each
-# joined to every M7 strap that crosses the macro.
+# and its two crossings with M7 fed the whole macro. Their grid brings M6
+# straps of their own, each joined to every M7 strap that crosses the macro.
 define_pdn_grid -name table -voltage_domains CORE -macro \
   -cells {fakeram7_64x28} \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
