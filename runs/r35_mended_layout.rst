@@ -46,7 +46,10 @@ placement              1,123 s   (t42: 1,686 s beside other runs)
 tree stage             1,162 s   setup -28.3 ps, hold -137.0 ps at FF, 2,374
                                  hold buffers (t41 and t42 alike)
 shift hold             308 s     -55.4 ps (t41 and t42 alike)
+global route           1,171 s   setup -22.2 ps, tns -151.8 ps, FF hold
+                                 -97.0 ps, no overflow (16.57% of the
+                                 resources, M2 22.60% at most); t42 alike
 =====================  ========  =============================================
 
-The global route was running when this was written.
+The detailed route started at 23:59 UTC and was running when this was written.
 

@@ -131,3 +131,4 @@ r34,router,timing_eco,f7f585e,,,,,,,trial t41: timing ECO stopped in its first r
 r34,router,grt,b216f42,-22.2,-151.8,-97.0,0,,,trial t42: the top from its grid stage with b216f42's grid at 12 threads (place 1686 s, cts 2622 s, grt 1826 s); cts figures as t41's (-28.3, hold -137.0); t41 grt -25.4 and -190.7
 r35,link_port,signoff,0f9418f,4.1,,6.8,,0,4453.7,both levels from an empty build folder; the partition at 8 threads in 59 min to its views with lpL's figures; SIGNOFF PASS 29 groups
 r35,router,cts,0f9418f,-28.3,,-137.0,,,,the top on r35's partition at 12 threads: place 1123 s, cts 1162 s + shift 308 s (-55.4 ps); t41 and t42 figures
+r35,router,grt,0f9418f,-22.2,-151.8,-97.0,0,,,grt 1171 s at 12 threads; t42 figures exactly (t41 -25.4 and -190.7); detailed route at 14 threads from 23:59

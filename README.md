@@ -87,8 +87,8 @@ run r33; run r35 on the commit that its record names):
 | stage | t41 | r35 |
 |---|---|---|
 | tree stage, setup SS / FF hold | -28.3 ps / -137.0 ps | -28.3 ps / -137.0 ps (2,374 hold buffers; shift hold -55.4 ps) |
-| global route, setup SS / total / FF hold | -25.4 ps / -190.7 ps / -94.2 ps, no overflow | under way |
-| detailed route | 0 markers, setup -67.1 ps on the routed wires | not reached |
+| global route, setup SS / total / FF hold | -25.4 ps / -190.7 ps / -94.2 ps, no overflow | -22.2 ps / -151.8 ps / -97.0 ps, no overflow |
+| detailed route | 0 markers, setup -67.1 ps on the routed wires | under way |
 | timing ECO, first repair (estimated wires) | SS setup -6.2 ps, FF hold -1.0 ps func_full, -19.8 ps scan_shift | not reached |
 | timing ECO to the end, final database, sign-off | not run (stopped in the first round's route) | not reached |
 
