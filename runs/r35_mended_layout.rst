@@ -34,8 +34,12 @@ Top
 ---
 
 ``make grt-router NUM_THREADS=12`` from 22:49 UTC, then ``make gds-router
-views-router NUM_THREADS=14`` (the detailed route and after at 14
-threads, alone on the machine).
+views-router NUM_THREADS=14`` for the detailed route, alone on the machine.
+Once the route stage ended (00:39 UTC), that make was stopped and ``make
+signoff NUM_THREADS=14`` took over: its content stamps found both levels'
+stages up to the route current, and it builds the top's route ECO, timing
+ECO, final database and GDS beside the partition's sign-off run, then runs
+the top's sign-off beside the project's checks.
 
 =====================  ========  =============================================
 stage                  time      figures
@@ -49,7 +53,17 @@ shift hold             308 s     -55.4 ps (t41 and t42 alike)
 global route           1,171 s   setup -22.2 ps, tns -151.8 ps, FF hold
                                  -97.0 ps, no overflow (16.57% of the
                                  resources, M2 22.60% at most); t42 alike
+detailed route         2,715 s   14 threads: 22,167 markers after the 0th
+                                 iteration (11 min 58 s), 2,740, 2,055, 55,
+                                 5, 5, then 0 from the 6th; peak 29.2 GB;
+                                 no antenna violation
 =====================  ========  =============================================
 
-The detailed route started at 23:59 UTC and was running when this was written.
+The detailed route took 45 minutes at 14 threads alone on the machine.
+Trial t41's took 7,914 s at 8 threads and t38's 3,738 s, both beside other
+runs whose load was not logged, so why t41's took twice t38's is still not
+known; this run shows only that the route needs no more than 45 minutes
+when it has the machine.
+
+The timing ECO was running when this was written.
 

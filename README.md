@@ -88,7 +88,7 @@ run r33; run r35 on the commit that its record names):
 |---|---|---|
 | tree stage, setup SS / FF hold | -28.3 ps / -137.0 ps | -28.3 ps / -137.0 ps (2,374 hold buffers; shift hold -55.4 ps) |
 | global route, setup SS / total / FF hold | -25.4 ps / -190.7 ps / -94.2 ps, no overflow | -22.2 ps / -151.8 ps / -97.0 ps, no overflow |
-| detailed route | 0 markers, setup -67.1 ps on the routed wires | under way |
+| detailed route | 0 markers, setup -67.1 ps on the routed wires | 0 markers (2,715 s at 14 threads); timing ECO under way |
 | timing ECO, first repair (estimated wires) | SS setup -6.2 ps, FF hold -1.0 ps func_full, -19.8 ps scan_shift | not reached |
 | timing ECO to the end, final database, sign-off | not run (stopped in the first round's route) | not reached |
 
@@ -107,9 +107,8 @@ Each item below is a row of `signoff/pending`, or is named as not run.
 
 * The top on the current RTL has no finished layout and no sign-off run
   (above). Its timing ECO routes every signal net of the top twice after
-  the route stage, and on 8 to 12 threads each such route has taken 1 h
-  to 2 h 12 min (3,738 s in trial t38, 7,914 s in t41); why t41's route
-  took twice t38's has not been found.
+  the route stage; the route stage alone took 45 minutes at 14 threads in
+  r35.
 * The partition's routed utilization (row `utilization-link_port`): 51.7%
   against 53% within one point. Outlines planned at a growth of 1.12 and
   1.14 met the target (53.1% and 52.4%) but missed setup at sign-off on the
