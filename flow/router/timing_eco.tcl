@@ -25,6 +25,16 @@
 #   check_*      the final figures, one corner and mode a session
 source flow/timing_eco.tcl
 
+# The shared setup swaps turn a path's capture clock buffers slower where the
+# path has no data cell left to speed up. At the top those buffers are the
+# trunks that clock a whole partition, so each such swap delays every launch
+# from it: on r35's first route, 11 trunk and chain buffers of two
+# partitions went slower, and the worst setup slack at SS fell from -60.7 ps
+# to -89.2 ps in the same session. The top leaves its clock buffers alone.
+proc capture_branch {path} {
+  return ""
+}
+
 # Setup slack at SS under which a net takes no hold buffer in the FF
 # sessions. A hold buffer that mends an FF miss of up to 75 ps (the worst of
 # r25 with the margin) costs about twice that at SS.
