@@ -26,9 +26,9 @@ run() {
 # touched nets
 run "$out/route_eco.odb" extract select clock_slew repair_ss hold_ff_func hold_ff_shift root_mux route_top
 # Flavour swaps on the new wires
-run "$out/timing_eco_route.odb" extract setup protect hold_shift_top hold_func_top
+run "$out/timing_eco_route.odb" extract setup_top protect hold_shift_top hold_func_top
 # The closing round on the routed wires, the flavour swaps on its new wires,
 # then what it leaves
 run "$out/timing_eco_round1.odb" close_ss close_ff_func close_ff_shift close_ss_shift close_route
-ECO_LAST=1 run "$out/timing_eco_close.odb" extract setup protect hold_shift_top hold_func_top
+ECO_LAST=1 run "$out/timing_eco_close.odb" extract setup_top protect hold_shift_top hold_func_top
 run "$out/timing_eco.odb" check_ss_full check_ss_half check_ff_full check_ff_shift check_ss_shift

@@ -16,6 +16,7 @@
 #                an FF session cannot see what a hold buffer costs at SS
 #   root_mux     the delay chain ahead of the root mux's registers comes out
 #   route_top    every signal net routed again from new guides
+#   setup_top    the shared setup swaps, with no clock buffer slowed
 #   protect, hold_shift_top, hold_func_top  the shared hold swaps, which
 #                keep off the cells of paths with little setup slack at SS
 #   close_*      the closing round: what the first round's full route left,
@@ -30,7 +31,9 @@ source flow/timing_eco.tcl
 # trunks that clock a whole partition, so each such swap delays every launch
 # from it: on r35's first route, 11 trunk and chain buffers of two
 # partitions went slower, and the worst setup slack at SS fell from -60.7 ps
-# to -89.2 ps in the same session. The top leaves its clock buffers alone.
+# to -89.2 ps in the same session. The top's own setup step (setup_top)
+# leaves its clock buffers alone. The shared steps have run by this point,
+# so the override reaches the top's steps only.
 proc capture_branch {path} {
   return ""
 }
@@ -553,6 +556,19 @@ switch $step {
     }
     close $handle
     puts "Timing ECO protect: $count cells under $protect_ps ps at SS"
+  }
+  setup_top {
+    # The shared setup step, with the top's capture_branch above
+    timing_session $eco_in ss func_full
+    report_state "before, SS func_full"
+    swap_paths max $setup_margin 1 setup
+    fix_slew setup
+    report_state "after, SS func_full"
+    set handle [open $out/timing_eco_setup_wns.txt w]
+    puts $handle [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    close $handle
+    write_swaps setup
+    stage_done timing_eco_setup
   }
   hold_shift_top {
     timing_session $out/timing_eco_setup.odb ff scan_shift
