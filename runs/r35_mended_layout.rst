@@ -65,5 +65,82 @@ runs whose load was not logged, so why t41's took twice t38's is still not
 known; this run shows only that the route needs no more than 45 minutes
 when it has the machine.
 
-The timing ECO was running when this was written.
+Timing ECO
+----------
+
+The ECO's sessions print their figures on the ``Timing ECO`` lines of
+``timing_eco.log``; the figures marked "estimated" time the nets that a
+session changed on placement estimates.
+
+=======================================  ==========================================
+step                                     figures
+=======================================  ==========================================
+first session, routed wires (SS)         setup -74.6 ps, hold -46.8 ps, 235 slew
+                                         violators (t41: -67.1 and -46.5 ps);
+                                         320 hold buffers on failing setup paths
+clock_slew (TT)                          1 leaf net repeated, 2 forwarded clock
+                                         port buffers
+repair_ss                                the 320 hold buffers off; setup -2.9 ps
+                                         estimated (t41: -6.2 ps), 1 slew violator
+hold_ff_func, hold_ff_shift              FF hold -32.3 to -0.0 ps in func_full,
+                                         -47.0 to -14.8 ps in scan_shift (t41:
+                                         -1.0 and -19.8 ps)
+root_mux                                 28 delay buffers out ahead of 5 root
+                                         mux registers
+route_top                                74,025 nets routed again, 0 markers,
+                                         50 min at 14 threads
+setup swaps (shared step)                -60.7 ps before, -89.2 ps after
+setup swaps (``setup_top``)              -60.7 ps before, -38.8 ps after, 346
+                                         swaps
+hold_shift_top, hold_func_top            FF hold -18.8 to -11.1 ps in scan_shift;
+                                         no swap left in func_full (-11.1 ps)
+close_ss                                 setup -38.8 to -6.9 ps estimated, 635
+                                         cells new or resized
+close_ff_func, close_ff_shift,           FF hold +5.5 ps func_full, +1.4 ps
+close_ss_shift                           scan_shift; SS scan_shift hold +11.3 ps
+close_route                              2,284 clock nets keep their wires,
+                                         75,086 nets routed again
+=======================================  ==========================================
+
+The routed wires of the first round lost 58 ps of setup against the
+repair's estimate (-2.9 to -60.7 ps), as t38's first route lost 156 ps
+(r32 record). The shared setup swaps then took -60.7 ps to -89.2 ps: a path
+with no data cell left to speed up has its capture clock buffers slowed,
+and at the top those are the trunks of a partition, so 11 trunk and chain
+buffers of two partitions went from L to R and delayed every launch from
+those partitions (``timing_eco_setup.txt``, reason
+``setup_capture_clock``). The closing round began on that and its repair
+read -57.4 ps. The ECO was stopped in its closing route (3 minutes in),
+commit ``522d98f`` gives the top a setup swap step of its own that slows
+no clock buffer, and the ECO went on from the first round's routed
+database (``timing_eco_route.odb``): that step and the ones after it are
+the only ones that the change touches, the steps before it depend on no
+changed line, and its content stamp was brought up to date before the
+resumed steps ran, so the result is the one a full run of the stage on
+``522d98f`` gives at 14 threads. An override of the fallback alone
+(commit ``ac7f78b``) had no effect, since the shared steps run while the
+shared file is sourced; its rerun repeated -89.2 ps exactly.
+
+The closing route (75,086 nets routed again around the 2,284 clock nets
+that kept their wires) ended with 0 markers; the resumed steps took
+4,162 s in all. Its wires lost 30.5 ps of setup against the closing
+repair's estimate (-6.9 to -37.4 ps), and the last swaps found no data cell
+left on the worst paths (53 swaps, -37.4 ps before and after). The ECO's
+own checks, one corner and mode a session on the final extraction:
+
+=====================  ==========  =========  ===============
+check                  setup       hold       slew violators
+=====================  ==========  =========  ===============
+SS func_full           -37.4 ps    +11.2 ps   2
+SS func_half           +36.2 ps    +11.2 ps   2
+FF func_full           +182.8 ps   -17.6 ps   0
+FF scan_shift          +541.6 ps   -17.6 ps   0
+SS scan_shift          +632.8 ps   +7.4 ps    2
+=====================  ==========  =========  ===============
+
+Final database, GDS and views: 03:09 to 03:13 UTC. The picture of the
+routed top is ``runs/pictures/router_r35.png`` (``make picture-router``,
+the partitions from their final DEF).
+
+The top's sign-off run was under way when this was written.
 

@@ -88,9 +88,9 @@ run r33; run r35 on the commit that its record names):
 |---|---|---|
 | tree stage, setup SS / FF hold | -28.3 ps / -137.0 ps | -28.3 ps / -137.0 ps (2,374 hold buffers; shift hold -55.4 ps) |
 | global route, setup SS / total / FF hold | -25.4 ps / -190.7 ps / -94.2 ps, no overflow | -22.2 ps / -151.8 ps / -97.0 ps, no overflow |
-| detailed route | 0 markers, setup -67.1 ps on the routed wires | 0 markers (2,715 s at 14 threads); timing ECO under way |
-| timing ECO, first repair (estimated wires) | SS setup -6.2 ps, FF hold -1.0 ps func_full, -19.8 ps scan_shift | not reached |
-| timing ECO to the end, final database, sign-off | not run (stopped in the first round's route) | not reached |
+| detailed route | 0 markers, setup -67.1 ps on the routed wires | 0 markers (2,715 s at 14 threads), setup -74.6 ps on the routed wires |
+| timing ECO, first repair (estimated wires) | SS setup -6.2 ps, FF hold -1.0 ps func_full, -19.8 ps scan_shift | SS setup -2.9 ps, FF hold -0.0 ps func_full, -14.8 ps scan_shift |
+| timing ECO to the end (its own checks), final database | not run (stopped in the first round's route) | SS setup -37.4 ps func_full; FF hold -17.6 ps; 2 slew violators at SS; final database, GDS and views written |
 
 ## What is done and what is open
 
