@@ -300,12 +300,13 @@ Notes on the views:
 * The router's Liberty rests on the partition's Liberty as handed off, and
   the script checks that the two agree.
 
-``make handoff`` wrote both folders from the final databases of run r27
-(11 files each), and every SDC read back gave the same slack as the
-project's constraints (the router's func_full: setup -28.9 ps, hold
-+1.3 ps at SS). No Liberty reference is committed, so the script compared
-none. Release 1.0 hands over these views. The router's database is not
-signed off, and the misses below stand.
+``make handoff`` wrote both folders from the final databases of run r35
+(11 files each, the current RTL), and every SDC read back gave the same
+slack as the project's constraints (the router's func_full: setup
+-37.4 ps, hold +11.2 ps at SS). No Liberty reference is committed, so the
+script compared none. Release 1.0 hands over the views of run r27, on the
+RTL before the mends of the link epochs and the allocator. The router's
+database is not signed off, and the misses below stand.
 
 Open items
 ----------
