@@ -232,21 +232,17 @@ cell. The levels' drops add, so each level has half of it.
 =============  ========  ==========================  =======================
 level          IR share  IR drop, worst rail         power at TT
 =============  ========  ==========================  =======================
-``router``     1.5%      4.176% (VSS), **not met**   329.97 mW in all, 35.74
-                                                     mW of it own cells
+``router``     1.5%      1.38% (VSS), 1.37% (VDD)    330.4 mW in all
 ``link_port``  1.5%      1.141%                      63.51 mW
 =============  ========  ==========================  =======================
 
 The router's share covers its own grid from its pins to the partitions' pins
 and to its own cells. Every figure comes from the sign-off command's power
-and IR groups on the bench's workload at TT: the partition's from its
-sign-off (trial lpL), the router's from ``signoff run --only power,ir`` on
-trial t41's routed top before its timing ECO (run r34), in which each
-partition draws the power of its own sign-off run. The analysis joins each
-partition's load to the middle of each of its M6 pin straps. The router's
-grid has since gained M7 straps over those middles and M6 straps over its
-route tables; on t41's routed top with that grid the command reads 1.383%
-(trial, run r34). No layout with it has been signed off yet.
+and IR groups on the bench's workload at TT, on the final databases of run
+r35, in which each partition draws the power of its own sign-off run. The
+analysis joins each partition's load to the middle of each of its M6 pin
+straps, and the router's grid puts M7 straps over those middles and M6
+straps of their own over the home agents' route tables.
 
 Each macro's power in the IR analysis is Liberty's at the workload plus the
 limits' figure: 1.5 mW for each fakeregfile_128x64, 1.0 mW for each
@@ -312,17 +308,18 @@ Open items
 ----------
 
 The router is not signed off. The misses that stand open in the sign-off's
-pending list, from the routed router of run r29 after its timing ECO:
+pending list, from the routed router of run r35 after its timing ECO:
 
-* Setup misses by 23.8 ps at SS on 6 endpoints (the allocator's answer
-  registers). Hold misses by 16.1 ps at FF in ``func_full`` on 9 endpoints
-  and by 41.0 ps at FF in ``scan_shift`` on 164 (the home agents' input
-  registers), 15.4 ps at TT and 1.0 ps at SS.
-* ``core_clk`` skew is 404.4 ps and insertion 808.5 ps at SS against 100 ps
-  and 600 ps, the partitions' registers counted.
-* Data slew at SS is over 0.32 ns on 25 pins of the home-agent port logic
-  (0.349 ns at worst).
-* Flat timing of both levels misses setup by 41.1 ps and hold by 49.5 ps.
+* Setup misses by 37.4 ps at SS in ``func_full`` on 6 endpoints (the
+  allocator's answer registers). Hold misses by 17.6 ps at FF in every
+  mode on 14 to 18 endpoints (the home agents' input registers).
+* Data slew at SS is over 0.32 ns on 2 pins (0.339 ns at worst), and clock
+  slew at TT over 60 ps on 16 home-agent clock pins (79.3 ps at worst).
+* ``core_clk`` skew is 286.6 ps and insertion 600.3 ps at SS against
+  100 ps and 600 ps, the partitions' registers counted.
+* Flat timing of both levels misses setup by 51.1 ps and hold by 25.2 ps.
+* The layout's DRC shows 10 markers of M6.AUX.3 at the ends of the route
+  tables' own M6 straps.
 
 Measured on r24 and within their budgets: the PHY receive hold at FF
 (+9.6 ps) and the PHY transmit setup at SS (+20.6 ps), counted from the

@@ -142,5 +142,72 @@ Final database, GDS and views: 03:09 to 03:13 UTC. The picture of the
 routed top is ``runs/pictures/router_r35.png`` (``make picture-router``,
 the partitions from their final DEF).
 
-The top's sign-off run was under way when this was written.
+Sign-off (``make signoff NUM_THREADS=14``)
+------------------------------------------
 
+The first ``make signoff`` (from 00:39 UTC) ran the partition's sign-off
+(SIGNOFF PASS, 12 minutes) and built the top up to its closing route, where
+it was stopped for the setup swap step above. After the resumed ECO steps,
+``make gds-router views-router`` wrote the final database, GDS and views
+(03:09 to 03:13 UTC), and ``make signoff NUM_THREADS=14`` ran again from
+03:13: every stage stamp was current, the partition's sign-off gave SIGNOFF
+PASS again (03:13 to 03:24), and the top's sign-off ran beside ``make -k
+checks`` from 03:24. It ended at 04:03 UTC (50 minutes) with exit 2 and
+"Signoff verdict: FAIL, 4 misses": the top's SIGNOFF FAIL and its run's
+exit 1, ``make checks``' exit 2, and the checks that did not pass (the
+top's clock tree, flat timing, the partition's utilization).
+
+``link_port``: **SIGNOFF PASS**, 29 groups, setup +4.095 ps, hold
++6.793 ps, as above.
+
+``router``: **SIGNOFF FAIL** (24 groups passed; failed: ir, drc, clocks,
+record; open: slack, electrical). Its items:
+
+* slack: setup -37.4 ps at SS in func_full, ``u_port3/sw_link_up`` into
+  ``u_alloc/answer_ok_q[5]``, 6 of 20,499 endpoints (-0.131 ns in all);
+  hold -17.6 ps at FF in func_full, func_half (14 endpoints) and scan_shift
+  (18), ``u_ha0/in_flit_q[15]`` into ``u_ha0/u_lookup.flit_q[15]``. The
+  ECO's own checks read the same figures.
+* electrical: slew 0.339 ns at SS on 2 pins (``place13831/A``,
+  ``u_ha1/u_buffer.g_next[36].info_q[2]/SI``) against 0.32 ns.
+* clocks: clock slew 79.3 ps at TT at
+  ``u_ha0/u_buffer.out_flit_q[120]/CLK``, 16 of 9,271 clock pins over
+  60 ps. The ECO's clock slew step read the route stage's wires and found
+  one leaf net over 55 ps; the first round then routed every net again,
+  the clock's too, and no step after it looks at clock slew.
+* drc: 10 markers of M6.AUX.3 ("M6 may not bend") in the 285 of 1,425
+  windows that the deck ran on, in pairs 0.104 um apart on the top edge
+  (y = 37.068 um) of the route tables' own M6 straps, at the straps' ends,
+  where an M5 to M6 via array (``VIA56_2_2_66_58``) lands on the strap's
+  last 0.12 um (read from ``final.odb`` on VDD at x = 344.126 um). Which
+  of the via's shapes makes the bend was not read.
+* ir: VDD 1.37% (9.58 mV), VSS 1.38% (9.67 mV) against 1.5%, so it fails
+  only on the pending row ``router:ir``, which is now removed.
+* power: PASS, 330.4 mW at TT.
+* record: ``runs/signoff.csv`` held r29's figures (hold -38.4 ps, 48,246
+  cells in synthesis and others), and power was not recorded.
+* lvs, equiv, structure, gatesim, bench, coverage, mutants and the rest:
+  PASS.
+
+``make checks`` (exit 2): scan flush passes on both levels (the top: 68
+chains, 480 flops at most, 29,792 scan flops); four-state passes on both;
+the band cut passes; the clock tree passes on the partition and fails on
+the top (core_clk at SS: registers from 313.7 to 600.3 ps, skew 286.6 ps,
+insertion 600.3 ps; at FF skew 170.6 ps; r29: 404.4 and 808.5 ps); flat
+timing fails (setup -51.1 ps in func_full at SS, hold -21.9 ps at FF in
+func_full and -25.2 ps in scan_shift; r29: -41.1 and -49.5 ps); the final
+floorplan checks pass on the top (utilization 47.7%, SLVT 16.6% of 82,985
+cells, scan chains of 480 flops at most) and fail on the partition's
+utilization (51.7% against 53%).
+
+``make handoff NUM_THREADS=2`` wrote both hand-off folders (11 files each);
+every SDC read back gave the project's slack (the router's func_full: setup
+-37.449 ps, hold +11.159 ps at SS).
+
+A second sign-off run of the top, with the row ``router:ir`` removed and
+``--record``, was under way when this was written.
+
+Where the run stopped
+---------------------
+
+STOP

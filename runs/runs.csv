@@ -134,3 +134,5 @@ r35,router,cts,0f9418f,-28.3,,-137.0,,,,the top on r35's partition at 12 threads
 r35,router,grt,0f9418f,-22.2,-151.8,-97.0,0,,,grt 1171 s at 12 threads; t42 figures exactly (t41 -25.4 and -190.7); detailed route at 14 threads from 23:59
 r35,router,route,0f9418f,,,,,0,,detailed route 2715 s at 14 threads alone on the machine (t41 7914 s at 8 threads and t38 3738 s beside other runs); 22167 markers after the 0th iteration, 0 from the 6th; make signoff NUM_THREADS=14 takes over from the route ECO
 r35,router,timing_eco,522d98f,-37.4,,-17.6,,0,,first round routed -74.6 ps; est. -2.9 ps; route_top -60.7 ps; shared setup swaps -89.2 ps (11 trunk buffers slowed) so stopped; setup_top (522d98f) -38.8 ps; closing repair est. -6.9 ps; close route -37.4 ps; FF hold -17.6 ps (ECO checks)
+r35,link_port,signoff,522d98f,4.1,,6.8,,0,4453.7,make signoff NUM_THREADS=14 (03:13 to 04:03 UTC): SIGNOFF PASS 29 groups again; make checks: utilization 51.7% against 53%
+r35,router,signoff,522d98f,-37.4,,-17.6,,10,10110,make signoff: SIGNOFF FAIL 24 passed; failed ir (stale row; 1.37% and 1.38%) drc (10 M6.AUX.3) clocks (79.3 ps at TT on 16 pins) record; open slack electrical; power 330.4 mW; clock tree skew 286.6 ins 600.3 ps; flat -51.1 and -25.2 ps

@@ -7,7 +7,7 @@ built in ASAP7 at a 1.2 GHz core clock as one top, `router`, holding four
 hardened `link_port` partitions (34 SRAM macros in all), signed off in the
 modes `func_full`, `func_half` and `scan_shift`.
 
-![router after routing and its timing ECO, run r29 (commit a97a0b3), on the RTL before commit 64dabf9](runs/pictures/router_r29_small.png)
+![router after routing and its timing ECO, run r35 on the current RTL](runs/pictures/router_r35_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (sizes, pipeline,
 clocking, floorplan, models) and [doc/interface.rst](doc/interface.rst)
@@ -19,8 +19,9 @@ that decided something in [runs/](runs/), with the table of runs in
 
 ## Status
 
-**The design is not signed off, and the current RTL has no finished top
-layout.**
+**The design is not signed off.** Run r35 laid out both levels of the
+current RTL from an empty build folder (commits 0f9418f to 522d98f) and ran
+`make signoff` on them; its picture is above.
 
 * The RTL of commit 64dabf9 and after mends three faults seen at the
   router's ports: an allocator that let a header starve, links that never
@@ -28,69 +29,64 @@ layout.**
   when a partner powered up with the epoch that the router had recorded
   (runs/r31_rtl_mends.rst). The unit, link-pair and top-level runs that
   show each fault fail on the RTL before that commit and pass on it.
-* `link_port` on the current RTL and flow gives SIGNOFF PASS (run r35,
-  built from an empty build folder at commit 0f9418f, with the figures of
-  trials lpH and lpL). Its routed utilization, 51.7%, misses the 53%
-  target within one point.
-* The last finished layout of the top is run r29 (commit a97a0b3), on the
-  RTL **before** commit 64dabf9: its picture is above and its figures are in
-  the `router` column below. It gives SIGNOFF FAIL. Release 1.0 (tag
-  `v1.0`) is the older state of run r27.
-* The top on the current RTL has been laid out up to its routed wires and
-  the first repair of its timing ECO (trial t41, run r33), and run r35
-  builds both levels again from an empty build folder; where it stopped is
-  in the table below and in runs/r35_mended_layout.rst.
+* `link_port` gives SIGNOFF PASS (29 groups). Its routed utilization,
+  51.7%, misses the 53% target within one point.
+* `router` gives SIGNOFF FAIL. It misses setup by 37.4 ps and hold by
+  17.6 ps, data slew on 2 pins, clock slew on 16 clock pins at TT, and
+  DRC by 10 markers of one M6 rule at the ends of the route tables' M6
+  straps; its core clock tree, flat timing and the figures recorded in
+  `runs/signoff.csv` miss as well (table below). It meets the IR drop limit
+  for the first time: 1.37% and 1.38% against 1.5%.
+* Release 1.0 (tag `v1.0`) is the older state of run r27, on the RTL before
+  the mends.
 
 Each figure that misses its target is a row of `signoff/pending` with its
-figure and cause.
+figure and cause, and the runs are in runs/r35_mended_layout.rst.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the constraints'
 uncertainty, hold also at FF, with the routed databases and their SPEF.
-The `link_port` column is of the current RTL and flow (run r35, built from
-an empty build folder, gives the figures of trials lpH and lpL). The
-`router` column is of run r29 (commit a97a0b3) on the RTL before commit
-64dabf9, and of run r27 where the run column says so. IR drop, power and
-the top's figures on the current RTL are from runs r33 to r35.
+Every figure is run r35's (the sign-off command's groups, `make checks`
+and the ECO's own checks) unless the run column names another.
 
-| target | required | `link_port` | `router` (RTL before 64dabf9) | run |
+| target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 29 groups | FAIL: 23 groups pass; `clocks` fails on a pending row no longer needed and `levels` for want of the partition's run in that folder; 4 open | r35, r29 |
-| setup, every mode, SS | 0 | +4.1 ps (func_full) | -23.8 ps (6 endpoints in the allocator) | r35, r29 |
-| hold, every mode, SS and FF | 0 | +6.8 ps (scan_shift, FF) | -16.1 ps FF func_full, -41.0 ps FF scan_shift, -1.0 ps SS scan_shift | r35, r29 |
-| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above; port skew met | r35, r29 |
-| slew, capacitance, fanout | limits of the kit | met; clock slew 50.0 ps at most | 25 pins over 0.32 ns at SS (worst 0.349 ns) | r35, r29 |
-| core_clk skew / insertion, SS | 100 ps / 600 ps | within, 353.8 ps at most | 404.4 / 808.5 ps, partitions' registers counted | r27, r29 |
-| cfg_clk insertion, SS | 700 ps | (none) | 694.1 ps | r26 |
-| rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within, 265.6 and 315.0 ps at most | (none) | r27 |
-| power at TT, workload | (reported) | 63.51 mW | 329.97 mW (current RTL, trial t41's routed top) | r35, r34 |
-| static IR drop per rail | 1.5% a level | 1.141% | **not met** on the current RTL: 4.107% VDD, 4.176% VSS (trial t41's routed top, the grid before commit b216f42); 1.383% with the current grid on the same top (trial) | r35, r34 |
-| SLVT share | at most 32% | 21.4% of cells | 16.1% | r35, r28 |
-| partition utilization, routed | 53%, within one point | **not met**: 51.7% (`make check-final-link_port` fails) | (none) | r35 |
-| plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r27, r28 |
-| DRC, LVS | clean | clean | clean | r27, r28 |
-| detailed-route markers | none | 0 | 0 | r35, r28 |
-| flat timing across the hierarchy | 0 | | setup -41.1 ps, hold -49.5 ps (scan_shift FF) | r29 |
-| scan chains | 600 flops at most, flush passes | 456 longest | 464 longest; flush passes on 68 chains | r27, r28 |
-| four-state run | no unknown control output | pass | pass | r27, r28 |
-| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits) and FF (6,184 flits); the fault case fails as it must | r27 |
-| port rate, permutation traffic | line rate | 100% | 100% | bench `workload`, r27 |
-| header latency, no contention | 12 core cycles | 12 at most | 12 at most | bench `latency`, r27 |
-| coverage, lines and branches | 90% | 100% and 100% | 100% and 99.82% | r27 |
-| mutants killed, all and control | the limits' share | 90% and 95% | 100% and 100% | r27 |
-| cells | estimate 20,000 and 18,000 | 25,905 in synthesis | 48,246 of its own (53,059 in synthesis on the current RTL) | r35, r27 |
+| sign-off command | SIGNOFF PASS | PASS, 29 groups | FAIL: 24 groups pass; `drc`, `clocks` and `record` fail, `slack` and `electrical` open, `ir` failed on its pending row no longer needed | r35 |
+| setup, every mode, SS | 0 | +4.1 ps (func_full) | **-37.4 ps** (func_full, 6 endpoints into the allocator's grant register) | r35 |
+| hold, every mode, SS and FF | 0 | +6.8 ps (scan_shift, FF) | **-17.6 ps** at FF in every mode (14 and 18 home-agent input endpoints) | r35 |
+| port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above | r35 |
+| slew, capacitance, fanout | limits of the kit | met | **2 pins** over 0.32 ns at SS (0.339 ns) | r35 |
+| clock slew at TT | 60 ps | met | **79.3 ps**, 16 home-agent clock pins | r35 |
+| core_clk skew / insertion, SS | 100 ps / 600 ps | within: 38.6 / 280.3 ps | **286.6 / 600.3 ps**, partitions' registers counted | r35 |
+| cfg_clk insertion, SS | 700 ps | (none) | 541.2 ps | r35 |
+| rx_clk and tx_clk insertion, SS | 80 ps skew, 350 ps | within: 250.8 and 298.9 ps, skew 27.2 ps at most | within: 269.9 and 314.6 ps, skew 27.2 ps at most | r35 |
+| power at TT, workload | (reported) | 63.51 mW | 330.4 mW | r35 |
+| static IR drop per rail | 1.5% a level | 1.141% | 1.37% VDD, 1.38% VSS | r35 |
+| SLVT share | at most 32% | 21.4% of cells | 16.6% of cells | r35 |
+| partition utilization, routed | 53%, within one point | **51.7%** (`make check-final-link_port` fails) | (none) | r35 |
+| plain channels, routing layers, pin sides | 10 um, M6 / M7, plan | pass | pass | r35 |
+| DRC | clean | clean | **10 markers** of M6.AUX.3 in the deck's sampled windows | r35 |
+| LVS | clean | clean | clean | r35 |
+| detailed-route markers | none | 0 | 0 | r35 |
+| flat timing across the hierarchy | 0 | | **setup -51.1 ps**, **hold -25.2 ps** (scan_shift FF) | r35 |
+| scan chains | 600 flops at most, flush passes | 456 longest | 480 longest; flush passes on 68 chains | r35 |
+| four-state run | no unknown control output | pass | pass | r35 |
+| rate switch on the routed netlists | no pulse under 400 ps, no lost flit | | passes at SS (6,071 flits) and FF (6,184 flits) on r27's netlists; not run on r35's | r27 |
+| port rate, permutation traffic | line rate | 100% | 100% | r35 |
+| header latency, no contention | 12 core cycles | 12 at most | 12 at most | r35 |
+| coverage and mutants | the limits' shares | pass | pass (r27: lines 100%, branches 99.82%, mutants 100%) | r35 |
+| cells in synthesis | estimate 20,000 and 18,000 | 25,898 | 53,049 of its own | r35 |
 
-The top on the current RTL, stage by stage (trial t41 on commit 12fc5bd,
-run r33; run r35 on the commit that its record names):
+The top's stages in r35 (at 12 threads to the global route, 14 after it):
 
-| stage | t41 | r35 |
-|---|---|---|
-| tree stage, setup SS / FF hold | -28.3 ps / -137.0 ps | -28.3 ps / -137.0 ps (2,374 hold buffers; shift hold -55.4 ps) |
-| global route, setup SS / total / FF hold | -25.4 ps / -190.7 ps / -94.2 ps, no overflow | -22.2 ps / -151.8 ps / -97.0 ps, no overflow |
-| detailed route | 0 markers, setup -67.1 ps on the routed wires | 0 markers (2,715 s at 14 threads), setup -74.6 ps on the routed wires |
-| timing ECO, first repair (estimated wires) | SS setup -6.2 ps, FF hold -1.0 ps func_full, -19.8 ps scan_shift | SS setup -2.9 ps, FF hold -0.0 ps func_full, -14.8 ps scan_shift |
-| timing ECO to the end (its own checks), final database | not run (stopped in the first round's route) | SS setup -37.4 ps func_full; FF hold -17.6 ps; 2 slew violators at SS; final database, GDS and views written |
+| stage | figures |
+|---|---|
+| tree stage | setup -28.3 ps, FF hold -137.0 ps; shift hold -55.4 ps |
+| global route | setup -22.2 ps, tns -151.8 ps, FF hold -97.0 ps, no overflow |
+| detailed route | 0 markers in 2,715 s; setup -74.6 ps on the routed wires |
+| timing ECO, first round | -2.9 ps estimated after its repair, -60.7 ps on its routed wires, -38.8 ps after the swaps |
+| timing ECO, closing round | -6.9 ps estimated after its repair, -37.4 ps on its routed wires and after the swaps |
 
 ## What is done and what is open
 
@@ -100,45 +96,44 @@ coverage and mutants, and the unit benches of the allocator, the link pair
 and the bench's own models; the flow from synthesis to GDS and the views for
 both levels, with a routing ECO and a timing ECO stage, content stamps and a
 database saved after each stage; `link_port`'s sign-off; the hand-off views
-(`make handoff`) and the integration notes.
+(`make handoff`, from r35's layouts) and the integration notes.
 
+Open, each a row of `signoff/pending`:
 
-Each item below is a row of `signoff/pending`, or is named as not run.
-
-* The top on the current RTL has no finished layout and no sign-off run
-  (above). Its timing ECO routes every signal net of the top twice after
-  the route stage; the route stage alone took 45 minutes at 14 threads in
-  r35.
+* Setup, hold and slew at the top (rows `router:slack`,
+  `shift-hold-router`, `router:electrical`). Each full route of the top's
+  timing ECO loses 30 to 60 ps of setup against the estimate that its
+  repair worked on. The worst path enters the allocator's grant register,
+  to which the mend of commit 64dabf9 added one gate level. The hold misses
+  are home-agent inputs, whose register branch stands behind the
+  partitions' registers at FF, so a hold delay at FF costs over twice as
+  much of their setup room at SS.
+* Clock slew at TT on 16 home-agent clock pins (row `router:clocks`): the
+  ECO's clock slew step reads the route stage's wires, before its first
+  round routes every net again.
+* DRC (row `router:drc`): 10 markers of "M6 may not bend" at the ends of
+  the route tables' own M6 straps, where an M5 to M6 via lands on the
+  strap's last 0.12 um. Mending it needs the top built again from its grid
+  stage.
+* The core clock tree's skew and insertion (row `clock-tree-router`) and
+  flat timing across the hierarchy (row `flat-timing`): the partitions'
+  registers stand behind their own trees, up to 286.6 ps after the top's
+  earliest registers at SS.
 * The partition's routed utilization (row `utilization-link_port`): 51.7%
   against 53% within one point. Outlines planned at a growth of 1.12 and
   1.14 met the target (53.1% and 52.4%) but missed setup at sign-off on the
   grant inputs (-10.3 and -4.6 ps), so the outline stays planned at 1.16
   (runs/r32_input_holds_and_top_tree.rst).
-* The top's setup, hold and slew after its timing ECO (rows `router:slack`,
-  `shift-hold-router`, `router:electrical`; r29 on the RTL before the
-  mends): the last -19.5 ps of setup that the closing round's repair
-  cannot mend, and the home-agent inputs, whose budgets count from the mean
-  clock arrival that the partitions' registers lead, so that a hold delay
-  at FF costs over twice as much of their setup room at SS.
-* The top's core_clk skew and insertion (row `clock-tree-router`), and
-  flat timing across the hierarchy (row `flat-timing`), for the same
-  cause: the partitions' own trees took 316 to 354 ps behind their clock
-  pins in r29 (203 to 283 ps with the current partition tree, trials of
-  runs/r30_partition_tree.rst), and the farthest partition pin is reached
-  after about 180 ps of root muxes and buffers and 232 ps of trunk.
-* The top's static IR drop (row `router:ir`): 4.107% and 4.176% on t41's
-  grid, where the sign-off command joins each partition's whole load to the
-  middle of each of its M6 pin straps, 2 um from the nearest M7 strap, and
-  each home-agent route table drew its power through two M6 to M7 vias. The
-  current grid (commits f336147 and b216f42) has M7 straps over each
-  partition's middle and M6 straps over the route tables, and the command
-  reads 1.383% with it on t41's routed top (trial); no layout with that
-  grid has reached its sign-off.
-* The allocator's mend adds one gate level to the path into its grant
-  register, the top's worst setup path. Once every waiting header's age has
-  reached 255, ties never take a reservation over, so the hand-off among
-  equally old headers is possible again; it needs waits of over 4,000
-  cycles and is not tested.
+* The sign-off's `record` group compares each run's figures with
+  `runs/signoff.csv`, which `signoff run --record` writes; it held r29's
+  figures when r35's `make signoff` ran.
+
+Open, not in the sign-off:
+
+* The allocator's mend: once every waiting header's age has reached 255,
+  ties never take a reservation over, so the hand-off among equally old
+  headers is possible again; it needs waits of over 4,000 cycles and is
+  not tested.
 * The link model leaves out traffic in both directions and four VCs, and
   neither Murphi model proves liveness as a temporal property (plan,
   "Protocol models"). The link model's check took 280 s of its 300 s
@@ -148,6 +143,7 @@ Each item below is a row of `signoff/pending`, or is named as not run.
   RTL's 8-bit count wraps instead until the end resets. The interface
   assumes that a link delivers an all-zero word only from a partner in
   reset, and spurious zero words are not modelled.
+* The rate-switch netlist simulation has not run on r35's netlists.
 
 Two scripts stay in `runs/trials` outside the build and CI, since the
 current flow no longer needs them: `grant_hold_eco.tcl`, a hand edit of
