@@ -179,8 +179,11 @@ record; open: slack, electrical). Its items:
   windows that the deck ran on, in pairs 0.104 um apart on the top edge
   (y = 37.068 um) of the route tables' own M6 straps, at the straps' ends,
   where an M5 to M6 via array (``VIA56_2_2_66_58``) lands on the strap's
-  last 0.12 um (read from ``final.odb`` on VDD at x = 344.126 um). Which
-  of the via's shapes makes the bend was not read.
+  last 0.12 um (read from ``final.odb`` on VDD at x = 344.126 um). That
+  via's M6 shape is 0.104 um wide and 0.156 um tall, and its top edge lies
+  on the strap's top edge, where the marker pairs sit; why the deck sees a
+  bend there, whose two shapes merge into one rectangle in the database,
+  was not found.
 * ir: VDD 1.37% (9.58 mV), VSS 1.38% (9.67 mV) against 1.5%, so it fails
   only on the pending row ``router:ir``, which is now removed.
 * power: PASS, 330.4 mW at TT.

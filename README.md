@@ -113,8 +113,8 @@ Open, each a row of `signoff/pending`:
   round routes every net again.
 * DRC (row `router:drc`): 10 markers of "M6 may not bend" at the ends of
   the route tables' own M6 straps, where an M5 to M6 via lands on the
-  strap's last 0.12 um. Mending it needs the top built again from its grid
-  stage.
+  strap's last 0.12 um; why the deck sees a bend there is not yet found.
+  Mending it needs the top built again from its grid stage.
 * The core clock tree's skew and insertion (row `clock-tree-router`) and
   flat timing across the hierarchy (row `flat-timing`): the partitions'
   registers stand behind their own trees, up to 286.6 ps after the top's
@@ -180,7 +180,11 @@ Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `check-floorplan-LEVEL`, `check-final-LEVEL`, `final-timing-LEVEL`,
 `early-LEVEL` and `signoff-LEVEL`. `make checks` runs the project's own
 checks on the final databases and `make signoff` builds both levels to GDS
-and runs the sign-off command and the checks (hours, outside CI). Each of its
+and runs the sign-off command and the checks (hours, outside CI). In r35,
+from an empty build folder with nothing else on the machine, the partition
+took 1 hour to its views at 8 threads, the top 4 h 20 min from synthesis to
+its views at 12 and 14 threads (with its timing ECO stopped and resumed
+once), and the sign-off runs and checks 50 minutes. Each of its
 steps runs even when one before it failed, and it exits non-zero unless both
 levels give SIGNOFF PASS and every check passes (`scripts/signoff_verdict.sh`,
 with its cases in `tests/cases/signoff_verdict.sh`).
