@@ -182,7 +182,7 @@ Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 checks on the final databases and `make signoff` builds both levels to GDS
 and runs the sign-off command and the checks (hours, outside CI). In r35,
 from an empty build folder with nothing else on the machine, the partition
-took 1 hour to its views at 8 threads, the top 4 h 20 min from synthesis to
+took 1 hour to its views at 8 threads, the top 4 h 24 min from synthesis to
 its views at 12 and 14 threads (with its timing ECO stopped and resumed
 once), and the sign-off runs and checks 50 minutes. Each of its
 steps runs even when one before it failed, and it exits non-zero unless both
