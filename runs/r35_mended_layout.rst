@@ -207,8 +207,16 @@ utilization (51.7% against 53%).
 every SDC read back gave the project's slack (the router's func_full: setup
 -37.449 ps, hold +11.159 ps at SS).
 
-A second sign-off run of the top, with the row ``router:ir`` removed and
-``--record``, was under way when this was written.
+A second sign-off run of the top (``signoff run signoff/router.toml
+--record --out build/signoff/router_b``, 04:05 to 04:41 UTC, beside a CI
+run), with the row ``router:ir`` removed: **SIGNOFF FAIL**, 25 groups
+passed; failed: drc, clocks; open: slack, electrical. IR passed (1,704 s)
+and ``--record`` wrote r35's figures into ``runs/signoff.csv`` (setup
+-0.037449 ns, hold -0.017584 ns, 53,049 cells in synthesis, 330.4 mW,
+cell area 10,109.7 um2, wire length 1,029,880 um). The drc and clocks
+items failed without their new pending rows, which were written after the
+run had read the list; a third run to see them taken as open was started
+at 04:42 UTC.
 
 Where the run stopped
 ---------------------

@@ -20,15 +20,16 @@ router,bench_header_latency_max_cycles,12
 router,bench_measure_end_ns,6203.5
 router,bench_measure_start_ns,2203.5
 router,bench_port_rate_pct,100
-router,cell_area_um2,9604.36
+router,cell_area_um2,10109.7
 router,core_area_um2,133485
 router,die_area_um2,137465
 router,excepted_endpoints,630
 router,exceptions,15
-router,hold_slack_ns,-0.038391
+router,hold_slack_ns,-0.017584
 router,max_delays_ns,1.2
 router,period_ns,0.8333
-router,setup_slack_ns,-0.028895
-router,synth_cells,48246
-router,timed_endpoints,71909
-router,wire_length_um,980231
+router,power_mw,330.398
+router,setup_slack_ns,-0.037449
+router,synth_cells,53049
+router,timed_endpoints,74009
+router,wire_length_um,1.02988e+06

@@ -34,8 +34,7 @@ current RTL from an empty build folder (commits 0f9418f to 522d98f) and ran
 * `router` gives SIGNOFF FAIL. It misses setup by 37.4 ps and hold by
   17.6 ps, data slew on 2 pins, clock slew on 16 clock pins at TT, and
   DRC by 10 markers of one M6 rule at the ends of the route tables' M6
-  straps; its core clock tree, flat timing and the figures recorded in
-  `runs/signoff.csv` miss as well (table below). It meets the IR drop limit
+  straps; its core clock tree and flat timing miss as well (table below). It meets the IR drop limit
   for the first time: 1.37% and 1.38% against 1.5%.
 * Release 1.0 (tag `v1.0`) is the older state of run r27, on the RTL before
   the mends.
@@ -52,7 +51,7 @@ and the ECO's own checks) unless the run column names another.
 
 | target | required | `link_port` | `router` | run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 29 groups | FAIL: 24 groups pass; `drc`, `clocks` and `record` fail, `slack` and `electrical` open, `ir` failed on its pending row no longer needed | r35 |
+| sign-off command | SIGNOFF PASS | PASS, 29 groups | FAIL: 25 groups pass; `drc` and `clocks` fail, `slack` and `electrical` open (second run, with the row `router:ir` removed and the figures recorded) | r35 |
 | setup, every mode, SS | 0 | +4.1 ps (func_full) | **-37.4 ps** (func_full, 6 endpoints into the allocator's grant register) | r35 |
 | hold, every mode, SS and FF | 0 | +6.8 ps (scan_shift, FF) | **-17.6 ps** at FF in every mode (14 and 18 home-agent input endpoints) | r35 |
 | port budgets (PHY rx 400/40 ps, tx 450 ps, agents 420 ps, AXI 900 ps) | met | met | within the slack figures above | r35 |
@@ -124,9 +123,6 @@ Open, each a row of `signoff/pending`:
   1.14 met the target (53.1% and 52.4%) but missed setup at sign-off on the
   grant inputs (-10.3 and -4.6 ps), so the outline stays planned at 1.16
   (runs/r32_input_holds_and_top_tree.rst).
-* The sign-off's `record` group compares each run's figures with
-  `runs/signoff.csv`, which `signoff run --record` writes; it held r29's
-  figures when r35's `make signoff` ran.
 
 Open, not in the sign-off:
 
