@@ -166,9 +166,9 @@ verdict's cases,
 with its floorplan and scan checks and the scan flush of the placed
 partition (with its cut-chain case), synthesis of `router`, and `signoff run
 --early` on both levels, and ends with a line of passed and failed steps.
-On a clean clone of commit 0f9418f with an empty HOME, a bare PATH and 3
-threads it took 20 minutes (15 steps passed) beside a partition build at 8
-threads.
+On a clean clone of commit e92e096 with an empty HOME, a bare PATH and 2
+threads it took 23 minutes (15 steps passed) beside a sign-off run of the
+top.
 
 Other targets, for `link_port` and `router`: `make synth-LEVEL`,
 `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`,
