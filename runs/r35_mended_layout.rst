@@ -119,7 +119,12 @@ changed line, and its content stamp was brought up to date before the
 resumed steps ran, so the result is the one a full run of the stage on
 ``522d98f`` gives at 14 threads. An override of the fallback alone
 (commit ``ac7f78b``) had no effect, since the shared steps run while the
-shared file is sourced; its rerun repeated -89.2 ps exactly.
+shared file is sourced; its rerun repeated -89.2 ps exactly. The new step
+repeats the ten lines of the shared setup step (``duplicates`` lists the
+pair): moving them into a procedure of the shared file would change that
+file's content and with it the partition's timing ECO stamp, so the
+partition and then the top would be built again. It stays listed here
+until the next build of both levels takes that change.
 
 The closing route (75,086 nets routed again around the 2,284 clock nets
 that kept their wires) ended with 0 markers; the resumed steps took
