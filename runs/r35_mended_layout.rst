@@ -177,7 +177,9 @@ record; open: slack, electrical). Its items:
   ``u_ha1/u_buffer.g_next[36].info_q[2]/SI``) against 0.32 ns.
 * clocks: clock slew 79.3 ps at TT at
   ``u_ha0/u_buffer.out_flit_q[120]/CLK``, 16 of 9,271 clock pins over
-  60 ps. The ECO's clock slew step read the route stage's wires and found
+  60 ps. That pin's leaf net, ``clknet_4_2__leaf_u_ha0/u_buffer.out_clk``,
+  is one BUFx12f at (398.9, 22.4) um for 14 registers spread over 36 by
+  18 um (read from ``final.odb``). The ECO's clock slew step read the route stage's wires and found
   one leaf net over 55 ps; the first round then routed every net again,
   the clock's too, and no step after it looks at clock slew.
 * drc: 10 markers of M6.AUX.3 ("M6 may not bend") in the 285 of 1,425
