@@ -222,8 +222,10 @@ and ``--record`` wrote r35's figures into ``runs/signoff.csv`` (setup
 -0.037449 ns, hold -0.017584 ns, 53,049 cells in synthesis, 330.4 mW,
 cell area 10,109.7 um2, wire length 1,029,880 um). The drc and clocks
 items failed without their new pending rows, which were written after the
-run had read the list; a third run to see them taken as open was started
-at 04:42 UTC.
+run had read the list. A third run (``--out build/signoff/router_c``,
+04:41 to 05:15 UTC) with the list as committed: **SIGNOFF OPEN**, 26 groups
+passed (record among them); open: drc, slack, clocks, electrical; nothing
+failed outside a pending row.
 
 Where the run stopped
 ---------------------

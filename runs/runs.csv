@@ -137,3 +137,4 @@ r35,router,timing_eco,522d98f,-37.4,,-17.6,,0,,first round routed -74.6 ps; est.
 r35,link_port,signoff,522d98f,4.1,,6.8,,0,4453.7,make signoff NUM_THREADS=14 (03:13 to 04:03 UTC): SIGNOFF PASS 29 groups again; make checks: utilization 51.7% against 53%
 r35,router,signoff,522d98f,-37.4,,-17.6,,10,10110,make signoff: SIGNOFF FAIL 24 passed; failed ir (stale row; 1.37% and 1.38%) drc (10 M6.AUX.3) clocks (79.3 ps at TT on 16 pins) record; open slack electrical; power 330.4 mW; clock tree skew 286.6 ins 600.3 ps; flat -51.1 and -25.2 ps
 r35,router,signoff,522d98f,-37.4,,-17.6,,10,10109.7,second top sign-off with router:ir removed and --record: SIGNOFF FAIL 25 passed; failed drc clocks (their rows written after the run read the list); open slack electrical; IR PASS
+r35,router,signoff,522d98f,-37.4,,-17.6,,10,10109.7,third top sign-off with the pending list as committed: SIGNOFF OPEN 26 passed; open drc slack clocks electrical
