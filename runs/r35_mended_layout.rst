@@ -231,3 +231,5 @@ Where the run stopped
 ---------------------
 
 STOP
+
+The log lines quoted above are in ``runs/excerpts/r35_signoff_and_eco.txt``.
